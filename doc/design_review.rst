@@ -1,0 +1,84 @@
+.. ------------------------------------------------------------------
+.. design_review.rst  Review findings and their coverage
+.. ------------------------------------------------------------------
+
+=====================
+Nacrite-WVU Review
+=====================
+
+The block plan was reviewed against the requirements before design work by
+working concrete cases through it, and a second reading of the plan added
+cases S1 to S6. Each finding below gives the failing case, its severity, the
+change that answers it and the testbench run (``+test=NAME`` of
+``tb/nacrite_tb.sv``) or flow run that covers it. The status column says
+whether that run has passed on the current design. Section 3 lists the
+status of every row with the run that last showed it.
+
+1 Findings of the Plan Review
+=============================
+
+The table below holds findings R1 to R11.
+
+=====  ========  ========================================================  ===========================================================  ==============================
+ID     Severity  Failing case                                              Fix                                                          Covered by
+=====  ========  ========================================================  ===========================================================  ==============================
+R1     high      A reset of one domain during a commit leaves the          Four-phase level handshake with both levels reset to 0,      ``commit``, ``core_reset``,
+                 request and acknowledge out of step, so later tasks run   held registers without reset, task count in Gray code        ``fabric_reset``
+                 with stale terms, and a core reset makes the Gray task    taken only when two samples agree
+                 count read as 7
+R2     high      After a new tile or a core reset, a first footprint       Valid bit per window slot, cleared at reset, at task start   ``window``, ``core_reset``
+                 inside the old window hits on stale features              and on any fill to the view's banks
+R3     high      A transfer completes on the wrong side of a reset edge:   ``hresetn`` used directly by the fabric side; stream         ``fabric_reset``,
+                 the first AHB write after ``hresetn`` is lost, or a       readies and valids are flops cleared on the edge that        ``core_reset``
+                 task is accepted after ``rst_n`` falls and then cleared   resets the logic behind them (see S6)
+R4     high      Moving a window origin after a partial refill relabels    Column x lives in slot x mod 4 with its own tag, and a       ``window``; refill-bound
+                 slots, so column 12 is read as column 15                  miss refills only its missing column pairs                   check in the flow
+R5     high      A fill accepted during a task replaces words that the     A tile is full from its ``fill_tlast`` until the task that   ``order``
+                 task still reads, or a task reads unwritten words         reads it has sent its last vector (see S1)
+R6     high      A miss in one view lets the views of a vector drift       One registered hold for every stage from the sequencer to    ``window``, ``backpressure``
+                 apart, and a read stopped by ``ce_in`` returns X          the tap read with a skid entry, view and pixel carried in
+                                                                           every stage, SRAM data captured in the cycle after a read
+R7     medium    A value taken at issue is used 16 or more cycles later,   ``u_ref`` read by the carried pixel index, and the           ``edges`` (case ``refpix``),
+                 after the next pixel or a configuration copy has          configuration copied only with nothing accepted or in        ``commit``
+                 replaced it                                               flight
+R8     medium    The cost buffer cannot hold the eleven vectors in flight  An almost-full buffer raises the same hold as a miss, so     ``backpressure``; cell count
+                 when issue stops only at the sequencer                    the buffer covers only the unheld stages                     of ``cost_out`` at synthesis
+R9     high      The cycle budget assumed an 85 ps flop, while an LVT      Flops and datapath mapped LVT first, logic and wire          placed timing at SS in
+                 scan flop takes 111 ps and the OCV 65 ps more             budgeted at 733 ps, multiplies split carry-save and add      ``func``
+R10    medium    The bank channel was packed to 65 to 75%                  Variance accumulator moved to the north strip                per-region utilization after
+                                                                                                                                        global placement
+R11    medium    Port delays counted from the port registers' own mean     Port delays set with ``at_mean_arrival`` after the tree      ``signoff run --only timing``
+                 turn 375 ps into 345 ps                                                                                                (port budget and skew items)
+=====  ========  ========================================================  ===========================================================  ==============================
+
+2 Findings of the Second Plan Review
+====================================
+
+Cases S1 to S6 were found by a second reading of the plan. Each held for the
+plan as written and was settled in the interface specification.
+
+=====  ========  ========================================================  ===========================================================  ==============================
+ID     Severity  Failing case                                              Fix                                                          Covered by
+=====  ========  ========================================================  ===========================================================  ==============================
+S1     high      Fills for tile B follow tile A's without a pause while    A tile is full from its ``fill_tlast`` and takes no beat     ``order``
+                 task A has not started, and overwrite tile A              until its task has finished, so each fill serves one task
+S2     high      An AHB write to a held register during a pending commit   Such a write gets the two-cycle ERROR response and changes   ``ahb``, ``commit``
+                 waits for the core, which may never finish, and locks     nothing, and no transfer ever waits for the core domain
+                 the fabric bus
+S3     high      A commit copies new terms while an accepted task waits    A task is in flight from acceptance to its last vector,      ``commit``
+                 for its fills, or in the cycle that the task starts       and no task is accepted while a commit waits
+S4     medium    At a one-pixel hypothesis step every vector misses in     The supported step is 1/4 pixel per hypothesis along the     ``workload``
+                 both views, and serial refills take 10 cycles a vector    epipolar line, and the workload runs at that step. Refills
+                                                                           of the two views still run one after the other
+S5     high      A warped point outside the source tile, a negative        Outside taps read zero without a bank access, truncation is  ``edges``
+                 coordinate or Z at or below zero has no defined result    toward minus infinity, and Z at or below zero is outside
+S6     high      ``rst_n`` gates the stream readies and valids             ``rst_n`` is synchronized on both edges and the readies and  ``core_reset``
+                 combinationally, so they change between clock edges       valids are cleared on the clock edge that resets the logic
+                 inside the stream switch's setup window                   behind them
+=====  ========  ========================================================  ===========================================================  ==============================
+
+3 Status
+========
+
+The status of each row is given in the README's table of open items together
+with the run that last showed it.

@@ -1,0 +1,192 @@
+.. ------------------------------------------------------------------
+.. specification.rst  Block specification, floorplan and clocking
+.. ------------------------------------------------------------------
+
+==================================
+Nacrite-WVU Block Specification
+==================================
+
+1 Design
+========
+
+Nacrite-WVU is the warp-and-variance unit of a phone SoC's multi-view depth
+processor. It is hardened as one flat block, ``nacrite``, on ASAP7 with six
+SRAM macros. The depth processor reuses it for all three stages of its
+coarse-to-fine cascade. A task names a reference tile of 16 x 16 pixels and a
+stage. For every pixel the block generates the stage's inverse-depth
+hypotheses, projects each pixel-hypothesis into two source views, samples
+both views bilinearly from a small window of source features and returns one
+cost vector of eight channels per pixel-hypothesis. The function, the stream
+formats and the registers are specified in the interface datasheet
+(``doc/interface.rst``), which the model and the testbench follow.
+
+The core clock ``clk`` runs at 1,066.7 MHz (937.5 ps), the LPDDR5X-8533
+command clock, so that tile fills stay synchronous with memory.
+Configuration and status sit behind AHB-Lite on the fabric clock ``hclk``
+(2.5 ns), which is asynchronous to ``clk``. The block has one lane
+(parameter ``LANES`` = 1). A lane issues one cost vector every two core
+cycles, view 0 in the first and view 1 in the second, so the warp, the tap
+fetch and the interpolator are built once and shared by the two views.
+
+1.1 Frame arithmetic
+--------------------
+
+The cascade's stages and their vector counts are listed below. A frame at
+30 fps has 1,066.7 MHz / 30 = 35.56 M core cycles.
+
+=====  ==========  ==========  ===========  =============
+Stage  Resolution  Hypotheses  Vectors      Share
+=====  ==========  ==========  ===========  =============
+1      160 x 120   48          921,600      3
+2      320 x 240   16          1,228,800    4
+3      640 x 480   8           2,457,600    8
+Total                          4,608,000    15
+=====  ==========  ==========  ===========  =============
+
+Issue at two cycles a vector takes 9.22 M cycles (26% of the frame). The
+sustained requirement, with window refills and tile fills included, is at
+most 35.56 M / 4.608 M = 7.72 core cycles per vector. A 16 x 16 tile takes
+832 fill beats (section 5), so fills cost 0.07 to 0.41 cycles a vector from
+stage 3 to stage 1.
+
+The window refill rate depends on how far the warped point moves between
+hypotheses. The throughput is specified for a step of at most 1/4 pixel per
+hypothesis along the epipolar line in each view, and the sustained workload
+of the testbench runs at exactly that step. At one pixel per hypothesis every
+vector would miss in both views, and two serial refills of five cycles would
+take about 10 cycles a vector, which the block does not support.
+
+2 Interfaces
+============
+
+The ports, stream formats and registers are given in the interface
+datasheet, section 1 to 6. The stream ports land on the north edge in the
+order of ``flow/pin_order.tcl``, and AHB-Lite, clocks, resets and scan land on
+the west edge. The east and south edges carry no pins.
+
+3 Clocks, Resets and Modes
+==========================
+
+The modes below are the names used by the SDC and the sign-off limits.
+
+=======  =========  ========  ===========================  ==============================
+Mode     ``clk``    ``hclk``  Case analysis                Setup, hold uncertainty
+=======  =========  ========  ===========================  ==============================
+func     937.5 ps   2.5 ns    ``scan_en`` 0, ``test_mode`` 0  ``clk`` 28, 8 ps; ``hclk`` 75, 8 ps
+shift    10 ns      10 ns     ``scan_en`` 1, ``test_mode`` 1  75, 8 ps on both
+=======  =========  ========  ===========================  ==============================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets and a further 10% on the SRAMs, whose views are typical
+only. Port delays are 375 ps on the task, fill and cost streams and 1.25 ns
+on AHB-Lite. They count from the mean clock arrival over all registers of the
+clock (``at_mean_arrival`` after the tree). A port register may sit up to
+47 ps (5% of the period) from that mean, so a stream input has about 418 ps
+inside the block and a stream output about 334 ps after clock-to-output. In
+shift mode every port has 4.0 ns, which leaves the tester and pad ring 40% of
+the 10 ns shift period.
+
+``rst_n`` is synchronized to ``clk`` by ``reset_sync`` on both edges, and every
+control register of the core takes the synchronized reset synchronously.
+The stream readies and ``cost_tvalid`` are therefore flops that fall on the
+same clock edge as the logic behind them. ``hresetn`` is the synchronously
+released AMBA system reset and is used directly by the fabric side. The
+minimum lengths and the effect of one reset alone are stated in the
+interface datasheet, section 7.1. With ``test_mode`` high the reset
+synchronizer is bypassed.
+
+Configuration crosses from ``hclk`` to ``clk`` by a four-phase level handshake
+(interface datasheet, section 7.2). The request and acknowledge levels and
+the busy flag cross through ``sync_2ff``. The task count crosses as an 8-bit
+Gray code whose synchronized value is taken only when two successive samples
+agree. The held registers are read by the core only while the request is
+high, when no write can reach them. Each crossing is bounded in the SDC by one
+core period with ``set_max_delay -ignore_clock_latency`` and has its hold
+check removed.
+
+4 Units and Pipeline
+====================
+
+Every unit is one module in its own file. The table below lists the units
+with the cell estimates of the plan (one lane, before scan, clock tree and
+repair).
+
+==================  ===============================================================  ======
+Unit                Function                                                         Cells
+==================  ===============================================================  ======
+``ahb_regs``        AHB-Lite slave, held registers, control, status                  3,000
+``config_sync``     commit handshake, core copy of the configuration, status sync    1,500
+``stream_in``       task and fill skid buffers, fill writes to the six banks         1,500
+``sequencer``       tile ownership, task start, pixel and hypothesis loops           800
+``hypothesis_gen``  prior inverse depth read, 2x upsampling, hypothesis per pixel     2,000
+``warp``            projection of one pixel-hypothesis into one view per cycle        14,000
+``reciprocal``      leading-one normalization, 128-entry seed, one Newton-Raphson    (in ``warp``)
+``tap_fetch``       window tags and hit test, entry select, refill control, hold     1,500
+``window_rf``       16 x 64-bit register file, four read and two write ports         4,000
+``interpolator``    bilinear weights from 1/16 fractions, round half to even         5,000
+``variance``        N times the sum of squares minus the square of the sum           5,500
+``cost_out``        cost vector buffer of eight entries                              1,800
+==================  ===============================================================  ======
+
+The wrappers ``sram_256x64``, ``sram_256x32``, ``clock_gate`` (kit ICG),
+``sync_2ff`` and ``reset_sync`` hold every macro, clock gate and synchronizer.
+
+4.1 Issue path
+--------------
+
+The sequencer issues one slot a cycle, view 0 and then view 1 of each vector.
+Every slot carries its view, its pixel index and its flags, so no stage takes
+the view from cycle parity. The hypothesis generator adds the inverse depth,
+and the warp forms X, Y and Z as H times (u, v, 1) plus the inverse depth
+times e. The H part changes only with the pixel and is formed by forward
+differencing along the tile, which is exact in fixed point. Each slot then
+needs seven multiplies: three inverse-depth products, two for the
+Newton-Raphson step and two for X and Y times the reciprocal. Each multiply
+is a Booth radix-4 array reduced to carry-save form in one stage and added in
+the next, because many paths of such a multiplier lie within a few percent of
+the critical one (On the Synthesis-Oriented Characteristics of High
+Performance, Deep-Submicron CMOS VLSI Cell Libraries, section 4).
+
+4.2 Window and tap fetch
+------------------------
+
+The window holds eight entries a view: four column slots of two adjacent
+rows, one row from each parity bank. Column c is kept in slot c mod 4, and
+each slot has a tag (its column and upper row) and a valid bit. The hit test
+compares the tags of the footprint's two slots, so the entry select is two
+small compares and a 16:1 multiplexer. A tap read takes one cycle from the
+registered warped coordinate to the interpolator's input register. A miss
+refills only its missing column pairs, one pair a cycle through the two
+write ports. The bound is six core cycles from the miss to the next tap read
+without contention: detect, bank address, bank read, write, write, read.
+
+A miss, or a cost buffer close to full, holds every stage from the sequencer
+to the tap-read input through their clock gates. The hold is registered, and
+one skid entry at the tap-read input takes the slot already under way, so
+the gates' enables have a whole cycle across the die. The interpolator (two
+stages) and the variance accumulator (three stages) are not held. The cost
+buffer holds the vectors that leave them after the hold takes effect.
+
+5 Memories
+==========
+
+The six macros are the kit's fakeram views, each behind a wrapper. Their
+Liberty is typical only, their pins lie on one long edge on M4 with a 50 ps
+hold requirement, and read data is valid only in the cycle after a read with
+``ce_in`` high. The table below lists them.
+
+===================  ===================  ============  ==============================  ======================
+Instance             Macro                Size (um)     Holds                           Read by
+===================  ===================  ============  ==============================  ======================
+``u_src0_even``      ``fakeram_256x64``   16.72 x 42.0  view 0 source tile, even rows   ``tap_fetch``
+``u_src0_odd``       ``fakeram_256x64``   16.72 x 42.0  view 0 source tile, odd rows    ``tap_fetch``
+``u_src1_even``      ``fakeram_256x64``   16.72 x 42.0  view 1 source tile, even rows   ``tap_fetch``
+``u_src1_odd``       ``fakeram_256x64``   16.72 x 42.0  view 1 source tile, odd rows    ``tap_fetch``
+``u_ref``            ``fakeram_256x64``   16.72 x 42.0  reference tile features         ``variance``
+``u_depth``          ``fakeram7_256x32``  8.36 x 42.0   prior inverse depth             ``hypothesis_gen``
+===================  ===================  ============  ==============================  ======================
+
+A source tile of 32 x 16 features fills each parity bank (8 row pairs of 32
+words), so each bank holds one tile and a tile's fill must wait until its
+task has finished (interface datasheet, section 4.2). A tile takes 832 fill
+beats: 256 for each view, 256 for the reference and 64 for the depth words.
