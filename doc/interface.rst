@@ -144,7 +144,7 @@ the tile position of the footprint's top-left tap is ``c = xi - sx``,
 ``r = yi - sy``.
 
 The seed table therefore holds ``floor(2^24 / (257 + 2*i))`` for i = 0 to
-127, from 65281 at i = 0 down to 32832 at i = 127.
+127, from 65280 at i = 0 down to 32832 at i = 127.
 
 2.4 Bilinear sampling
 ---------------------
@@ -281,7 +281,7 @@ fabric side. STATUS.TASKS counts completed tasks modulo 256 and is cleared by
 Every transfer completes with zero wait states or with the two-cycle ERROR
 response. A transfer gets ERROR when its address is unmapped, it is not a
 word-aligned 32-bit transfer, it writes STATUS or ID, or it writes a held
-register or CTRL.COMMIT while STATUS.PENDING is 1. An erroneous write changes
+register or CTRL while STATUS.PENDING is 1. An erroneous write changes
 nothing. A read in the data phase right after a write to the same register
 returns the written value. IDLE and BUSY transfers get OKAY and have no
 effect. ``ahb_burst`` and ``ahb_prot`` are ignored.
@@ -343,7 +343,7 @@ Task offered before its fills               accepted if the slot is free, starts
 Commit while a task runs or waits           copy after the last vector of every accepted task
 Task offered while a commit waits           held until the copy, then runs with the new terms
 AHB write to a held register, commit busy   ERROR, register unchanged
-Two commits in a row                        second COMMIT write gets ERROR while PENDING is 1
+Two commits in a row                        any CTRL write gets ERROR while PENDING is 1
 ``rst_n`` alone during traffic              section 7.1; AHB unaffected
 ``hresetn`` alone during traffic            section 7.1; streams unaffected
 Fill beats to two tiles interleaved         each tile keeps its own beat counter
