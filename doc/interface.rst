@@ -281,10 +281,13 @@ fabric side. STATUS.TASKS counts completed tasks modulo 256 and is cleared by
 Every transfer completes with zero wait states or with the two-cycle ERROR
 response. A transfer gets ERROR when its address is unmapped, it is not a
 word-aligned 32-bit transfer, it writes STATUS or ID, or it writes a held
-register or CTRL while STATUS.PENDING is 1. An erroneous write changes
-nothing. A read in the data phase right after a write to the same register
-returns the written value. IDLE and BUSY transfers get OKAY and have no
-effect. ``ahb_burst`` and ``ahb_prot`` are ignored.
+register or CTRL while STATUS.PENDING is 1. PENDING counts from the data
+phase of the COMMIT write, so such a write directly behind it also gets
+ERROR. An erroneous write changes nothing. ``ahb_readyout`` is 1 in every
+cycle except the first cycle of an ERROR response. A read in the data phase
+right after a write to the same register returns the written value. IDLE
+and BUSY transfers get OKAY and have no effect. ``ahb_burst`` and
+``ahb_prot`` are ignored.
 
 7 Clocks, Resets and Ordering
 =============================
@@ -292,16 +295,23 @@ effect. ``ahb_burst`` and ``ahb_prot`` are ignored.
 7.1 Resets
 ----------
 
-``rst_n`` is synchronized to ``clk`` on both edges by two flops. The core
-enters reset at the second rising ``clk`` edge after ``rst_n`` falls and
-leaves it at the second edge after ``rst_n`` rises. In reset
-``task_tready``, ``fill_tready`` and ``cost_tvalid`` are 0 from that edge on.
+``rst_n`` is synchronized to ``clk`` on both edges by two flops, and every
+control register of the core takes the synchronized reset on the next edge.
+Counting rising ``clk`` edges from the first edge that samples the new level
+of ``rst_n``, the core enters reset at the third edge after ``rst_n`` falls and
+leaves it at the third edge after ``rst_n`` rises. ``task_tready``,
+``fill_tready`` and ``cost_tvalid`` are 0 from the edge that enters reset
+until the edge that leaves it. The first transfer on each stream can be
+accepted on the next edge, which is the fourth after ``rst_n`` rises. The
+ports accept transfers as usual on the edges before the core enters reset,
+because the logic behind them is still running.
+
 A core reset empties every tile, discards the waiting task, the running task
 and every vector in flight, clears STATUS.TASKS and the window, and drops the
 commit acknowledge. It does not change the held registers, the core's copy
 of the configuration or the stored tile words. The minimum ``rst_n`` pulse is
-four ``clk`` cycles. The first transfer on each stream can be accepted on the
-first ``clk`` edge after the core leaves reset.
+four ``clk`` cycles, which covers the two synchronizer stages, the clearing
+edge and one cycle of margin for the asynchronous edge.
 
 ``hresetn`` is the synchronously released AMBA system reset and is used by
 the fabric side directly. It clears the AHB state machine and the commit
@@ -313,8 +323,8 @@ A reset of one domain alone leaves the other running. A fabric reset during a
 commit either lets the core finish the copy or abandons the commit before
 the copy starts; software must commit again after ``hresetn``. A core reset
 during a commit lets the commit complete after the core leaves reset, with
-the held registers as they were written. ``test_mode`` bypasses both reset
-synchronizers, so ``rst_n`` acts directly in test.
+the held registers as they were written. ``test_mode`` bypasses the reset
+synchronizer, so ``rst_n`` acts directly in test.
 
 7.2 Configuration commit
 ------------------------

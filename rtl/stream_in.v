@@ -40,13 +40,17 @@ module stream_in (
     wire slot_next   = (slot_valid & !task_take) | task_accept;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            slot_valid  <= 1'b0;
+        if (!rst_n)
             task_tready <= 1'b0;
-        end else begin
-            slot_valid  <= slot_next;
+        else
             task_tready <= !slot_next & !commit_wait;
-        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            slot_valid <= 1'b0;
+        else
+            slot_valid <= slot_next;
     end
 
     always @(posedge clk) begin
@@ -65,11 +69,9 @@ module stream_in (
 
     wire fill_accept = fill_tvalid & fill_tready;
 
+    // No reset needed, because fill_tready is held at 0 through reset
     always @(posedge clk) begin
-        if (!rst_n)
-            beat_valid <= 1'b0;
-        else
-            beat_valid <= fill_accept;
+        beat_valid <= fill_accept;
     end
 
     always @(posedge clk) begin

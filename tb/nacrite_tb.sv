@@ -358,13 +358,14 @@ module nacrite_tb;
 
     longint       cycle            = 0;
     longint       hcycle           = 0;
-    logic [1:0]   core_sync        = 2'b11;
+    // The core enters and leaves reset on the third edge that samples a new rst_n
+    logic [2:0]   core_sync        = 3'b111;
+    wire          core_live        = core_sync[2];
     logic         core_armed       = 1'b0;
     int           power_on_edges   = 0;
 
     int           tasks_accepted   = 0;
     int           tasks_completed  = 0;
-    int           core_task_count  = 0;  // tasks completed since the last core reset
     int           beats_accepted   = 0;
     int           vectors_seen     = 0;
     int           vectors_checked  = 0;
@@ -441,9 +442,9 @@ module nacrite_tb;
         int         t;
         logic [1:0] stage;
 
-        live = core_sync[1];
+        live = core_live;
         cycle     <= cycle + 1;
-        core_sync <= {core_sync[0], rst_n};
+        core_sync <= {core_sync[1:0], rst_n};
 
         // Ports while the core is in reset. At power-on rst_n never falls and
         // the start state is unknown, so that reset gets three edges unjudged.
@@ -462,7 +463,6 @@ module nacrite_tb;
             owner_q.delete();
             for (int d = 0; d < 4; d++)
                 tile_full[d] = 1'b0;
-            core_task_count = 0;
         end
 
         // Task handshake
@@ -528,7 +528,6 @@ module nacrite_tb;
                         tile_full[3] = 1'b0;
                 end
                 tasks_completed++;
-                core_task_count++;
                 if (owner_q.size() == 0)
                     forbid_task = 1'b0;
             end
@@ -784,7 +783,6 @@ module nacrite_tb;
 
     ahb_xfer_t   ahb_list [$];
     logic [31:0] ahb_data  [0:AHB_MAX];
-    logic        ahb_error [0:AHB_MAX];
 
     logic        ahb_dp_ours     = 1'b0;
     logic        ahb_other_ready = 1'b1;
@@ -851,9 +849,17 @@ module nacrite_tb;
     int ahb_requests = 0;
     int ahb_served   = 0;
 
-    task automatic ahb_run();
+    task automatic ahb_post();
         ahb_requests++;
+    endtask
+
+    task automatic ahb_wait();
         wait (ahb_served == ahb_requests);
+    endtask
+
+    task automatic ahb_run();
+        ahb_post();
+        ahb_wait();
     endtask
 
     initial
@@ -908,7 +914,6 @@ module nacrite_tb;
                         end
                     end else begin
                         ahb_data[current]  = ahb_rdata;
-                        ahb_error[current] = ahb_resp;
                         if (ahb_resp && !(first_low && data_cycles == 2))
                             fail($sformatf("AHB %s 0x%03h: ERROR without its first cycle",
                                            x.write ? "write" : "read", x.addr));
@@ -926,7 +931,6 @@ module nacrite_tb;
                     if (!ahb_readyout)
                         fail("ahb_readyout low outside the block's own data phase");
                     ahb_data[current]  = 32'h0;
-                    ahb_error[current] = 1'b0;
                 end
             end
 
@@ -1035,12 +1039,12 @@ module nacrite_tb;
         commit(label);
     endtask
 
-    // Pipelined reads of one register, one per hclk cycle
-    task automatic read_burst(logic [11:0] addr, int count);
+    // Pipelined reads of one register, one per hclk cycle, left running
+    task automatic post_read_burst(logic [11:0] addr, int count);
         ahb_list.delete();
         for (int i = 0; i < count; i++)
             ahb_list.push_back(xfer(1'b0, addr, 32'h0));
-        ahb_run();
+        ahb_post();
     endtask
 
     // ==================================================================
@@ -1084,20 +1088,65 @@ module nacrite_tb;
         wait_clk(3);
         #(0.37 * clk_period);
         rst_n = 1'b1;
-        wait (core_sync[1] == 1'b1);
+        wait (core_live == 1'b1);
         wait_clk(2);
         streams_on = 1'b1;
     endtask
 
     // Checks the first edge after the core leaves reset, with both sources valid
     task automatic check_first_access(string label);
-        wait (core_sync[1] == 1'b0);
-        wait (core_sync[1] == 1'b1);
+        wait (core_live == 1'b0);
+        wait (core_live == 1'b1);
         @(posedge clk);
         if (!(task_tvalid && task_tready))
             fail($sformatf("%s: task not accepted on the first edge after the core left reset", label));
         if (!(fill_tvalid && fill_tready))
             fail($sformatf("%s: fill beat not accepted on the first edge after the core left reset", label));
+    endtask
+
+    // ==================================================================
+    // Reset agents
+    // ==================================================================
+
+    // Tests post a pulse here and carry on, since fork blocks inside the
+    // long test processes are split wrongly by Verilator with split cfuncs
+    real core_reset_delay    = 0.0;
+    real core_reset_offset   = 0.5;
+    int  core_reset_posted   = 0;
+    int  core_reset_done     = 0;
+    real fabric_reset_delay  = 0.0;
+    int  fabric_reset_posted = 0;
+    int  fabric_reset_done   = 0;
+
+    initial
+        forever begin
+            wait (core_reset_posted != core_reset_done);
+            #(core_reset_delay);
+            pulse_core_reset(core_reset_offset, 4);
+            core_reset_done++;
+        end
+
+    initial
+        forever begin
+            wait (fabric_reset_posted != fabric_reset_done);
+            #(fabric_reset_delay);
+            pulse_fabric_reset(2);
+            fabric_reset_done++;
+        end
+
+    task automatic post_core_reset(real delay, real offset);
+        core_reset_delay  = delay;
+        core_reset_offset = offset;
+        core_reset_posted++;
+    endtask
+
+    task automatic post_fabric_reset(real delay);
+        fabric_reset_delay = delay;
+        fabric_reset_posted++;
+    endtask
+
+    task automatic wait_resets_done();
+        wait (core_reset_done == core_reset_posted && fabric_reset_done == fabric_reset_posted);
     endtask
 
     // ==================================================================
@@ -1658,21 +1707,16 @@ module nacrite_tb;
         if (task_q.size() == 0)
             queue_task(0);
 
-        fork
-            read_burst(A_STATUS, 40);
-            begin
-                wait_hclk(6);
-                pulse_core_reset(offset, 4);
-            end
-            begin
-                wait (core_sync[1] == 1'b0);
-                hold_active = 1'b0;
-                hold_last   = 1'b0;
-                flush_streams();
-                queue_run(0, 2);
-                check_first_access(label);
-            end
-        join
+        post_read_burst(A_STATUS, 40);
+        post_core_reset(6.0 * HCLK_PERIOD, offset);
+        wait (core_live == 1'b0);
+        hold_active = 1'b0;
+        hold_last   = 1'b0;
+        flush_streams();
+        queue_run(0, 2);
+        check_first_access(label);
+        ahb_wait();
+        wait_resets_done();
 
         // TASKS across the reset
         zero_seen = 1'b0;
@@ -1707,10 +1751,10 @@ module nacrite_tb;
         reg_write(A_CTRL, 32'h1);
         #((delay + 0.1 * $urandom_range(9)) * clk_period);
         pulse_core_reset(0.1 * $urandom_range(9, 1), 4);
-        wait (core_sync[1] == 1'b0);
+        wait (core_live == 1'b0);
         flush_streams();
         ready_force_low = 1'b0;
-        wait (core_sync[1] == 1'b1);
+        wait (core_live == 1'b1);
         lenient = 1'b0;
         wait_not_pending(label);
         run_checked(0, 0, label);
@@ -1842,7 +1886,16 @@ module nacrite_tb;
     // Test: both_resets
     // ==================================================================
 
-    logic random_ahb_on = 1'b0;
+    logic random_ahb_on   = 1'b0;
+    logic random_ahb_busy = 1'b0;
+
+    initial
+        forever begin
+            wait (random_ahb_on);
+            random_ahb_busy = 1'b1;
+            random_ahb_traffic();
+            random_ahb_busy = 1'b0;
+        end
 
     task automatic random_ahb_traffic();
         ahb_xfer_t x;
@@ -1899,29 +1952,19 @@ module nacrite_tb;
         fill_gap   = 20;
         random_stream_traffic(3000);
         random_ahb_on = 1'b1;
-        fork
-            random_ahb_traffic();
-            begin
-                wait_clk($urandom_range(5000, 500));
-                random_ahb_on = 1'b0;
-            end
-        join
+        wait_clk($urandom_range(5000, 500));
+        random_ahb_on = 1'b0;
+        wait (random_ahb_busy == 1'b0);
 
         // Both resets together, at their minimum lengths
         offset = 0.05 + 0.1 * $urandom_range(9);
-        fork
-            pulse_core_reset(offset, 4);
-            begin
-                #(clk_period * 0.1 * $urandom_range(20));
-                pulse_fabric_reset(2);
-            end
-            begin
-                wait (core_sync[1] == 1'b0);
-                flush_streams();
-                fill_gap = 0;
-            end
-        join
-        wait (core_sync[1] == 1'b1);
+        post_core_reset(0.0, offset);
+        post_fabric_reset(clk_period * 0.1 * $urandom_range(20));
+        wait (core_live == 1'b0);
+        flush_streams();
+        fill_gap = 0;
+        wait_resets_done();
+        wait (core_live == 1'b1);
         wait_clk(4);
         lenient    = 1'b0;
         ready_mode = 0;
