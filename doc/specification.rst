@@ -190,3 +190,139 @@ A source tile of 32 x 16 features fills each parity bank (8 row pairs of 32
 words), so each bank holds one tile and a tile's fill must wait until its
 task has finished (interface datasheet, section 4.2). A tile takes 832 fill
 beats: 256 for each view, 256 for the reference and 64 for the depth words.
+
+6 Timing Budget
+===============
+
+The slow-corner budget of one core cycle is shown below for an LVT scan flop
+(SDFHx1 at 4 fF, 86 ps clock-to-output and 25 ps setup). An RVT flop costs
+149 ps and leaves about 700 ps, which a one-stage Booth carry-save tree does
+not meet, so flops and the datapath are mapped LVT first.
+
+=============================================  ======
+Item                                           ps
+=============================================  ======
+Period                                         937.5
+Setup uncertainty                              28
+OCV, 5% of data path and unshared clock path   65
+Flop clock-to-output and setup                 111
+Left for logic and wire                        733
+=============================================  ======
+
+The SRAM read stage gives the macro 240 ps (218 ps and the 10% derate) and
+goes straight into a flop. The tap read and the miss loop cannot be
+pipelined, so their logic is kept to two tag compares and a 16:1 multiplexer.
+A stream port path has 937.5 - 375 ps less uncertainty and derate, about
+490 ps, which covers a pin buffer and one flop near the pin. AHB-Lite ports
+have 1.25 ns of the 2.5 ns fabric period.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is sized from the first synthesis at 52% utilization (standard
+cells and macros over the core area) and a width of 1.4 times its height.
+The first full synthesis gave the figures below, and ``flow/floorplan.tcl``
+derives the outline from them on every run.
+
+=========================  ==============
+Item                       Value
+=========================  ==============
+Standard-cell area         6,714 um2
+Macro area                 3,862 um2
+Core area at 52%           20,339 um2
+Core (width x height)      168.6 x 120.4 um
+Core margin                2.16 um
+Die (width x height)       172.9 x 124.7 um
+=========================  ==============
+
+7.2 Regions
+-----------
+
+The four source banks form a cluster in the east half, flush with the south
+and east core edges. View 0's two banks are stacked on the west side of a
+40 um channel with their pins facing east (mirrored, MY), and view 1's two
+banks are stacked on the east side with their pins facing west (R0). The
+channel holds the window register file, the tap fetch and the interpolator,
+at no more than 55% utilization, with room for the hold buffers that the
+banks' inputs need. The fill writer, the variance accumulator and the cost
+buffer sit in the strip between the cluster and the north edge, under their
+pins. The warp, the hypothesis generator and the sequencer fill the west
+half, and the AHB registers and the configuration crossing sit against the
+west edge beside their pins. ``u_ref`` stands in the north-east corner of the
+west half with its pins facing east toward the accumulator, and ``u_depth``
+stands on the south edge of the west half beside the hypothesis generator.
+
+7.3 Pins
+--------
+
+The north edge abuts the depth processor's stream switch. The task pins lie
+above the sequencer, the fill pins above the west bank column and the cost
+pins above the channel, in the order of ``constraints/pin_order.txt``, on M5.
+AHB-Lite, the clocks, the resets and the scan ports use the west edge on M4.
+The north edge carries 331 pins and the west edge 131.
+
+8 Power Grid
+============
+
+Signals use M1 to M7 and power uses M8 and M9. The standard-cell rails are M1
+with M2 followpins, joined by via stacks to M9 straps running north-south,
+and M8 straps run east-west between the M9 straps. The macros' M4 supply
+stripes are joined by via stacks from the M9 straps that cross them. The
+block is fed from its M9 straps at the parent's bump points, modelled as one
+feed point per rail every 50 um.
+
+Static drop must stay within 3% of the supply on each rail (21 mV at 0.7 V).
+The grid is sized for 60 mW, which is 86 mA at 0.7 V, so each of the about
+12 feed points of a rail carries about 12 mA. With 1.6 um M9 straps every
+5.4 um per net and M8 straps every 2.16 um per net, the strap mesh acts as a
+sheet of about 1.7 ohm/sq, and a feed point spreading into it drops
+12 mA x 1.7 / 2 pi x ln(50 um / 1 um), about 13 mV. The M1 and M2 rails and
+the via stacks add about 1 mV, so a rail is near 2.0% before the macros'
+share. The sign-off's drop analysis on the routed block gives the figure that
+counts.
+
+9 Test and Clock Gating
+=======================
+
+All flops except the reset synchronizer's two are scan flops (SDFHx1), in 16
+chains stitched by placement. Chains stay within one clock domain where the
+flop counts allow, and take a lockup latch (DLLx1) where they cross. No chain
+ends on a synchronizer's first stage. In shift mode both clocks run at
+100 MHz from their pins. Clock gates are kit ICG cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. Every pipeline
+stage of the warp, interpolator and variance has its own gate, which is also
+how the issue path holds on a miss. SLVT cells may be at most 35% of the
+cells, so synthesis maps to LVT and RVT and SLVT is used only by timing
+repair.
+
+10 Sign-off Configuration
+=========================
+
+The level is ``nacrite``, configured in ``signoff/nacrite.toml``, which
+includes the locked ``signoff/nacrite.limits.toml``. The testbench prints two
+figures. ``FIGURE issue_interval N`` is the mean number of core cycles between
+cost vectors over a run of window hits, and must be 2.0. ``FIGURE
+vector_cycles N`` is the mean number of core cycles per cost vector over the
+sustained workload, from the first task accepted to the last cost vector,
+with tile fills and window refills included. The workload runs the three
+stages in the frame's proportion of vectors (3 : 4 : 8). The locked goal
+converts it to a frame rate of at least 30 fps.
+
+The project's own scripts measure what the command does not. They are listed
+below.
+
+==============================  ===============================================
+Script                          Target
+==============================  ===============================================
+``scripts/check_floorplan.tcl`` utilization and outline, per-region utilization,
+                                macro orientation and keep-outs, pin sides and
+                                order, routing layers, scan flops and chains
+``scripts/check_slvt.tcl``      SLVT share at most 35% of cells
+``scripts/refill_bound.py``     at most six core cycles from a miss to the next
+                                tap read
+``scripts/shift_sim.py``        a shift through every scan chain
+``scripts/xprop_sim.py``        no control output unknown after reset
+==============================  ===============================================
