@@ -25,30 +25,30 @@ module cost_out (
 );
 
     localparam DEPTH     = 8;
-    localparam THRESHOLD = 5;
+    localparam THRESHOLD = 4;
 
     // ------------------------------------------------------------------
     // Pointers and count
     // ------------------------------------------------------------------
 
-    reg  [2:0] write_pointer;
-    reg  [2:0] read_pointer;
-    reg  [3:0] count;
+    // Pointers are one-hot so that the head select is a flat AND-OR
+    reg  [DEPTH-1:0] write_select;
+    reg  [DEPTH-1:0] read_select;
+    reg  [3:0]       count;
 
     wire       push = var_valid;
     wire       pop  = cost_tvalid & cost_tready;
     wire [3:0] count_next = count + {3'd0, push} - {3'd0, pop};
 
-    // The count is never above DEPTH when cost_afull is asserted at
-    // THRESHOLD. Up to eight slots can still reach var_* after the
-    // cycle in which the flag first shows: six in the registers from
-    // tap_* to var_*, and two tap reads, because hold follows cost_afull
-    // by one cycle. Slots alternate views, so at most four of the eight
-    // are vectors, and 4 + 4 fits in 8 entries.
+    // Up to nine slots can still reach the buffer after the last cycle in
+    // which the count was below THRESHOLD: seven read in the cycles before,
+    // now between tap_* and var_*, and two more reads, because hold follows
+    // cost_afull by one cycle. Slots alternate views, so at most five of
+    // them are vectors, and 3 + 5 fills the 8 entries exactly.
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
+            write_select  <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_select   <= {{(DEPTH-1){1'b0}}, 1'b1};
             count         <= 4'd0;
             cost_tvalid   <= 1'b0;
             cost_afull    <= 1'b0;
@@ -56,9 +56,9 @@ module cost_out (
             task_done     <= 1'b0;
         end else begin
             if (push)
-                write_pointer <= write_pointer + 3'd1;
+                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
             if (pop)
-                read_pointer <= read_pointer + 3'd1;
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             count       <= count_next;
             cost_tvalid <= (count_next != 4'd0);
             cost_afull  <= (count_next >= THRESHOLD);
@@ -71,8 +71,8 @@ module cost_out (
     // Entries
     // ------------------------------------------------------------------
 
-    // Each entry has its own clock gate. Hold muxes on 1,032 flops would
-    // cost more cells than the buffer itself.
+    // Entries are clock gated rather than held through muxes, which saves
+    // about a thousand cells
     wire [129*DEPTH-1:0] entries;
 
     genvar e;
@@ -83,7 +83,7 @@ module cost_out (
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push && write_pointer == e),
+                .enable      (push & write_select[e]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -99,7 +99,18 @@ module cost_out (
     // Head
     // ------------------------------------------------------------------
 
-    wire [128:0] head = entries[129*read_pointer +: 129];
+    function [128:0] select_head;
+        input [129*DEPTH-1:0] all;
+        input [DEPTH-1:0]     select;
+        integer               i;
+        begin
+            select_head = 129'd0;
+            for (i = 0; i < DEPTH; i = i + 1)
+                select_head = select_head | (all[129*i +: 129] & {129{select[i]}});
+        end
+    endfunction
+
+    wire [128:0] head = select_head(entries, read_select);
 
     assign cost_tdata = head[127:0];
     assign cost_tlast = head[128];

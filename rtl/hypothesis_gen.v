@@ -31,8 +31,6 @@ module hypothesis_gen (
     output reg  [15:0] hyp_depth
 );
 
-    integer i;
-
     // ------------------------------------------------------------------
     // Offset from the base, (k - centre) * step
     // ------------------------------------------------------------------
@@ -42,25 +40,29 @@ module hypothesis_gen (
     wire [15:0] step        = first_stage ? cfg_d1_step :
                               (seq_stage == 2'd1) ? cfg_d2_step : cfg_d3_step;
     wire [6:0]  distance    = {1'b0, seq_hyp} - {3'd0, centre};
+    wire [23:0] offset_tree_sum;
+    wire [23:0] offset_tree_carry;
 
-    reg  [23:0] offset;
-
-    always @* begin
-        offset = distance[6] ? -({8'd0, step} << 6) : 24'd0;
-        for (i = 0; i < 6; i = i + 1)
-            if (distance[i])
-                offset = offset + ({8'd0, step} << i);
-    end
+    booth_multiplier #(
+        .MULTIPLICAND_WIDTH  (7),
+        .MULTIPLICAND_SIGNED (1),
+        .PRODUCT_WIDTH       (24)
+    ) u_offset_tree (
+        .multiplier   ({1'b0, step}),
+        .multiplicand (distance),
+        .sum          (offset_tree_sum),
+        .carry        (offset_tree_carry)
+    );
 
     // ------------------------------------------------------------------
     // Prior read
     // ------------------------------------------------------------------
 
-    // A read is issued only on an edge that moves the slot into the read
-    // stage, so a held slot never starts a second read. Its data lands in
-    // depth_capture one edge later whatever the hold, and the prior stage
-    // takes it from the macro output on the next edge or from the capture
-    // flop after a hold.
+    // A read is issued only on an edge that moves a slot into the read
+    // stage, so a held slot never reads twice. The data is captured on the
+    // next edge whatever the hold (read_issued and depth_capture are never
+    // held), and the prior stage takes it from the macro output on that edge
+    // or from depth_capture once a hold has ended.
 
     assign depth_ce   = seq_valid & ~first_stage & ~hold;
     assign depth_addr = {2'b00, seq_pixel[7:5], seq_pixel[3:1]};
@@ -89,7 +91,8 @@ module hypothesis_gen (
     reg [7:0]  read_pixel;
     reg        read_last;
     reg        read_first_stage;
-    reg [23:0] read_offset;
+    reg [23:0] read_offset_sum;
+    reg [23:0] read_offset_carry;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -100,11 +103,12 @@ module hypothesis_gen (
 
     always @(posedge clk) begin
         if (!hold) begin
-            read_view        <= seq_view;
-            read_pixel       <= seq_pixel;
-            read_last        <= seq_last;
-            read_first_stage <= first_stage;
-            read_offset      <= offset;
+            read_view         <= seq_view;
+            read_pixel        <= seq_pixel;
+            read_last         <= seq_last;
+            read_first_stage  <= first_stage;
+            read_offset_sum   <= offset_tree_sum;
+            read_offset_carry <= offset_tree_carry;
         end
     end
 
@@ -113,6 +117,14 @@ module hypothesis_gen (
     // ------------------------------------------------------------------
 
     wire [15:0] prior = read_issued ? depth_rdata[15:0] : depth_capture;
+    wire [23:0] offset;
+
+    prefix_adder #(.WIDTH(24)) u_offset_adder (
+        .a        (read_offset_sum),
+        .b        (read_offset_carry),
+        .carry_in (1'b0),
+        .sum      (offset)
+    );
 
     reg        prior_valid;
     reg        prior_view;
@@ -134,7 +146,7 @@ module hypothesis_gen (
             prior_pixel  <= read_pixel;
             prior_last   <= read_last;
             prior_base   <= read_first_stage ? cfg_d1_base : prior;
-            prior_offset <= read_offset;
+            prior_offset <= offset;
         end
     end
 
@@ -142,7 +154,14 @@ module hypothesis_gen (
     // Hypothesis register
     // ------------------------------------------------------------------
 
-    wire [23:0] depth_sum = {8'd0, prior_base} + prior_offset;
+    wire [23:0] depth_sum;
+
+    prefix_adder #(.WIDTH(24)) u_depth_adder (
+        .a        ({8'd0, prior_base}),
+        .b        (prior_offset),
+        .carry_in (1'b0),
+        .sum      (depth_sum)
+    );
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -11,8 +11,6 @@ module prefix_adder #(
     output wire [WIDTH-1:0] sum
 );
 
-    // The carry tree is written out so that synthesis keeps a log-depth
-    // carry instead of a full adder ripple.
     function integer levels_for;
         input integer width;
         integer       span;
@@ -25,35 +23,44 @@ module prefix_adder #(
 
     localparam LEVELS = levels_for(WIDTH);
 
-    // Group terms at level l sit at [WIDTH*l +: WIDTH]. Bit 0 folds in
-    // the carry input, so group i covers bits i down to 0 at the end.
-    wire [WIDTH*(LEVELS+1)-1:0] group_generate;
-    wire [WIDTH*(LEVELS+1)-1:0] group_propagate;
-    wire [WIDTH-1:0]            propagate = a ^ b;
+    // Group terms after level l sit at [WIDTH*l +: WIDTH], with bit 0
+    // folding in the carry input, so group i covers bits i down to 0 at
+    // the end. The merged levels are kept because full adder extraction
+    // in synthesis would otherwise fold the tree back into a ripple.
+    wire [WIDTH-1:0] propagate    = a ^ b;
+    wire [WIDTH-1:0] bit_generate = (a & b) | {{(WIDTH-1){1'b0}}, propagate[0] & carry_in};
 
-    assign group_generate[WIDTH-1:0]  = (a & b) | {{(WIDTH-1){1'b0}}, propagate[0] & carry_in};
-    assign group_propagate[WIDTH-1:0] = propagate;
+    (* keep *) wire [WIDTH*LEVELS-1:0] group_generate;
+    (* keep *) wire [WIDTH*LEVELS-1:0] group_propagate;
 
     genvar level, i;
     generate
         for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+            wire [WIDTH-1:0] generate_in;
+            wire [WIDTH-1:0] propagate_in;
+
+            if (level == 0) begin : g_first
+                assign generate_in  = bit_generate;
+                assign propagate_in = propagate;
+            end else begin : g_next
+                assign generate_in  = group_generate[WIDTH*(level-1) +: WIDTH];
+                assign propagate_in = group_propagate[WIDTH*(level-1) +: WIDTH];
+            end
+
             for (i = 0; i < WIDTH; i = i + 1) begin : g_bit
                 if ((i >> level) % 2 == 1) begin : g_merge
                     localparam LOW = ((i >> level) << level) - 1;
-                    assign group_generate[WIDTH*(level+1) + i] =
-                        group_generate[WIDTH*level + i]
-                        | (group_propagate[WIDTH*level + i] & group_generate[WIDTH*level + LOW]);
-                    assign group_propagate[WIDTH*(level+1) + i] =
-                        group_propagate[WIDTH*level + i] & group_propagate[WIDTH*level + LOW];
+                    assign group_generate[WIDTH*level + i]  = generate_in[i] | (propagate_in[i] & generate_in[LOW]);
+                    assign group_propagate[WIDTH*level + i] = propagate_in[i] & propagate_in[LOW];
                 end else begin : g_pass
-                    assign group_generate[WIDTH*(level+1) + i]  = group_generate[WIDTH*level + i];
-                    assign group_propagate[WIDTH*(level+1) + i] = group_propagate[WIDTH*level + i];
+                    assign group_generate[WIDTH*level + i]  = generate_in[i];
+                    assign group_propagate[WIDTH*level + i] = propagate_in[i];
                 end
             end
         end
     endgenerate
 
-    wire [WIDTH-1:0] carry = {group_generate[WIDTH*LEVELS +: WIDTH-1], carry_in};
+    wire [WIDTH-1:0] carry = {group_generate[WIDTH*(LEVELS-1) +: WIDTH-1], carry_in};
 
     assign sum = propagate ^ carry;
 

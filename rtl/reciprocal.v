@@ -31,9 +31,9 @@ module reciprocal #(
     // Stage 1: leading one and range check
     // ------------------------------------------------------------------
 
-    // smear[i] is set when Z has a one at or above bit i, so !smear[k+1]
-    // marks the bits at or above the leading one. Xt stays within 27 bits
-    // exactly when X fits in 12 + p signed bits.
+    // smear[i] is set when Z has a one at or above bit i. Xt fits in 27
+    // bits exactly when X fits in 12 + p signed bits, so a magnitude bit
+    // 11 + k of X overflows when smear[k+1] is clear.
 
     wire [35:0] smear;
     wire [34:0] leading_one;
@@ -101,6 +101,7 @@ module reciprocal #(
     wire        [49:0] z_scaled = {lead_z, 15'd0} >> lead_shift;
     wire        [15:0] mantissa = z_scaled[15:0];
 
+    // Seed table, floor(2^24 / (257 + 2i))
     wire [16*128-1:0] seed_table;
     wire [15:0]       seed = seed_table[16*mantissa[14:8] +: 16];
 
@@ -215,9 +216,10 @@ module reciprocal #(
     );
 
     prefix_adder #(.WIDTH(32)) u_error_adder (
-        .in_a (negate_sum),
-        .in_b (negate_carry),
-        .sum  (error_full)
+        .a        (negate_sum),
+        .b        (negate_carry),
+        .carry_in (1'b0),
+        .sum      (error_full)
     );
 
     wire error_clk;
@@ -309,9 +311,10 @@ module reciprocal #(
     wire [32:0] refined;
 
     prefix_adder #(.WIDTH(33)) u_refine_adder (
-        .in_a (refine_sum),
-        .in_b (refine_carry),
-        .sum  (refined)
+        .a        (refine_sum),
+        .b        (refine_carry),
+        .carry_in (1'b0),
+        .sum      (refined)
     );
 
     wire out_clk;

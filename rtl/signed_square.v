@@ -1,53 +1,64 @@
 // ------------------------------------------------------------------
-// signed_square.v  Folded square of a two's complement value
+// signed_square.v  Folded square in carry-save form
 // ------------------------------------------------------------------
 
 module signed_square #(
     parameter WIDTH = 11
 ) (
-    input  wire [WIDTH-1:0]   value,
-    output wire [2*WIDTH-3:0] square
+    input  wire [WIDTH-2:0]   folded,
+    input  wire               sign,
+    output wire [2*WIDTH-3:0] square_sum,
+    output wire [2*WIDTH-3:0] square_carry
 );
 
-    // |x| = y + s with y = x ^ s, so x^2 = y^2 + 2*s*y + s. The value
-    // -2^(WIDTH-1) is excluded, which keeps the result in 2*WIDTH-2 bits.
-    localparam N   = WIDTH - 1;
-    localparam OUT = 2 * WIDTH - 2;
-
-    wire         sign = value[WIDTH-1];
-    wire [N-1:0] y    = value[N-1:0] ^ {N{sign}};
+    // The value x arrives as its sign s and y = x ^ s, so |x| = y + s and
+    // x^2 = y^2 + 2*s*y + s. The value -2^(WIDTH-1) is excluded, which
+    // keeps the result in 2*WIDTH-2 bits.
+    localparam N    = WIDTH - 1;
+    localparam OUT  = 2 * WIDTH - 2;
+    localparam HALF = N / 2 + 1;
 
     // ------------------------------------------------------------------
     // Partial products
     // ------------------------------------------------------------------
 
-    // Row i holds y_i at bit 2i and y_i*y_j at bit i+j+1 for j > i
-    wire [OUT*(N+1)-1:0] rows;
+    // Row i holds y_i at bit 2i and y_i*y_j at bit i+j+1 for j > i, so it
+    // spans bits 2i to i+N. Row i+HALF starts above the end of row i, and
+    // the two share one packed row, which cuts a layer from the tree.
+    wire [OUT*N-1:0] triangle;
 
     genvar i;
     generate
         for (i = 0; i < N; i = i + 1) begin : g_row
-            wire [OUT-1:0] products = ({{(OUT-N){1'b0}}, y} >> (i + 1)) << (2 * i + 2);
-            assign rows[OUT*i +: OUT] = {OUT{y[i]}} & (products | ({{(OUT-1){1'b0}}, 1'b1} << (2 * i)));
+            wire [OUT-1:0] products = ({{(OUT-N){1'b0}}, folded} >> (i + 1)) << (2 * i + 2);
+            wire [OUT-1:0] diagonal = {{(OUT-1){1'b0}}, 1'b1} << (2 * i);
+
+            assign triangle[OUT*i +: OUT] = {OUT{folded[i]}} & (products | diagonal);
         end
     endgenerate
 
-    assign rows[OUT*N +: OUT] = {OUT{sign}} & {{(OUT-N-1){1'b0}}, y, 1'b1};
+    wire [OUT*(HALF+1)-1:0] rows;
 
-    // ------------------------------------------------------------------
-    // Sum
-    // ------------------------------------------------------------------
-
-    function [OUT-1:0] add_rows;
-        input [OUT*(N+1)-1:0] all;
-        integer               k;
-        begin
-            add_rows = {OUT{1'b0}};
-            for (k = 0; k <= N; k = k + 1)
-                add_rows = add_rows + all[OUT*k +: OUT];
+    generate
+        for (i = 0; i < HALF; i = i + 1) begin : g_pack
+            if (i + HALF < N) begin : g_pair
+                assign rows[OUT*i +: OUT] = triangle[OUT*i +: OUT] | triangle[OUT*(i+HALF) +: OUT];
+            end else begin : g_single
+                assign rows[OUT*i +: OUT] = triangle[OUT*i +: OUT];
+            end
         end
-    endfunction
+    endgenerate
 
-    assign square = add_rows(rows);
+    assign rows[OUT*HALF +: OUT] = {OUT{sign}} & {{(OUT-N-1){1'b0}}, folded, 1'b1};
+
+    // ------------------------------------------------------------------
+    // Reduction
+    // ------------------------------------------------------------------
+
+    carry_save_tree #(.WIDTH(OUT), .ROWS(HALF + 1)) u_tree (
+        .rows  (rows),
+        .sum   (square_sum),
+        .carry (square_carry)
+    );
 
 endmodule

@@ -28,24 +28,40 @@ module variance (
     // Cost vector
     output reg          var_valid,
     output reg          var_last,
-    output reg  [127:0] var_cost
+    output wire [127:0] var_cost
 );
 
     // With a0 = 4*ref, D = q1 - q0 and E = 2*a0 - q0 - q1 the cost is
     // V = (3*D^2 + E^2) / 2, which equals 3*(a0^2+q0^2+q1^2) - (a0+q0+q1)^2
     // and needs two squares instead of four.
+    //
+    // A vector is worked on in two halves, channels 0-3 in the cycle view 1
+    // is at the input and channels 4-7 in the next. View 1 slots are at
+    // least two cycles apart, so the halves never collide, and one set of
+    // arithmetic serves all eight channels.
 
     // ------------------------------------------------------------------
-    // Stage 1: view 0 kept, view 1 differenced
+    // Reference read and view 0 capture
     // ------------------------------------------------------------------
 
     // The reference word of every vector is read while its view 0 slot
-    // sits at the input, and arrives while that slot is in stage 1
+    // is at the input and is valid in the following cycle only
     assign ref_ce   = int_valid & ~int_view;
     assign ref_addr = int_pixel;
 
+    reg         reference_pending;
+    reg  [79:0] view0_q;
+    reg  [63:0] reference;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reference_pending <= 1'b0;
+        else
+            reference_pending <= int_valid & ~int_view;
+    end
+
     wire view0_clk;
-    wire stage1_clk;
+    wire reference_clk;
 
     clock_gate u_gate_view0 (
         .clk         (clk),
@@ -54,147 +70,209 @@ module variance (
         .gated_clk   (view0_clk)
     );
 
-    clock_gate u_gate_stage1 (
+    clock_gate u_gate_reference (
         .clk         (clk),
-        .enable      (int_valid & int_view),
+        .enable      (reference_pending),
         .test_enable (scan_en),
-        .gated_clk   (stage1_clk)
+        .gated_clk   (reference_clk)
     );
 
-    reg  [79:0] view0_q;
+    always @(posedge view0_clk)
+        view0_q <= int_q;
+
+    always @(posedge reference_clk)
+        reference <= ref_rdata;
+
+    // ------------------------------------------------------------------
+    // Stage 1: differences
+    // ------------------------------------------------------------------
+
+    wire first_half = int_valid & int_view;
+    reg  second_half;
+
+    reg  [39:0] view1_upper;
     reg         stage1_valid;
-    reg         stage1_view;
+    reg         stage1_second;
     reg         stage1_last;
-    reg  [87:0] stage1_difference;
-    reg  [87:0] stage1_sum;
+    reg  [43:0] stage1_difference;
+    reg  [47:0] stage1_spread;
 
-    wire [87:0] difference;
-    wire [87:0] sum;
+    // When view 1 directly follows view 0 the reference word is still on
+    // the read port
+    wire [31:0] reference_now = reference_pending ? ref_rdata[31:0] : reference[31:0];
 
-    genvar j;
+    wire [39:0] q1_half  = second_half ? view1_upper      : int_q[39:0];
+    wire [39:0] q0_half  = second_half ? view0_q[79:40]   : view0_q[39:0];
+    wire [31:0] ref_half = second_half ? reference[63:32] : reference_now[31:0];
+
+    // D and E are registered as sign and x ^ sign, ready for squaring
+    wire [43:0] difference;
+    wire [47:0] spread;
+
+    genvar k;
     generate
-        for (j = 0; j < 8; j = j + 1) begin : g_stage1
-            wire signed [9:0] q0 = view0_q[10*j +: 10];
-            wire signed [9:0] q1 = int_q[10*j +: 10];
+        for (k = 0; k < 4; k = k + 1) begin : g_stage1
+            wire [9:0]  q0    = q0_half[10*k +: 10];
+            wire [9:0]  q1    = q1_half[10*k +: 10];
+            wire [7:0]  value = ref_half[8*k +: 8];
+            wire [11:0] spread_sum;
+            wire [11:0] spread_carry;
+            wire [10:0] difference_value;
+            wire [11:0] spread_value;
 
-            assign difference[11*j +: 11] = q1 - q0;
-            assign sum[11*j +: 11]        = q0 + q1;
+            // D = q1 + ~q0 + 1
+            prefix_adder #(.WIDTH(11)) u_difference (
+                .a        ({q1[9], q1}),
+                .b        (~{q0[9], q0}),
+                .carry_in (1'b1),
+                .sum      (difference_value)
+            );
+
+            // E = 8*ref + ~q0 + ~q1 + 2. One of the two ones goes into the
+            // empty bit 0 of the carry row, the other into the carry input.
+            carry_save_tree #(.WIDTH(12), .ROWS(3)) u_spread_tree (
+                .rows  ({{value[7], value, 3'd0}, ~{{2{q0[9]}}, q0}, ~{{2{q1[9]}}, q1}}),
+                .sum   (spread_sum),
+                .carry (spread_carry)
+            );
+
+            prefix_adder #(.WIDTH(12)) u_spread (
+                .a        (spread_sum),
+                .b        ({spread_carry[11:1], 1'b1}),
+                .carry_in (1'b1),
+                .sum      (spread_value)
+            );
+
+            assign difference[11*k +: 11] = {difference_value[10], difference_value[9:0] ^ {10{difference_value[10]}}};
+            assign spread[12*k +: 12]     = {spread_value[11], spread_value[10:0] ^ {11{spread_value[11]}}};
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            stage1_valid <= 1'b0;
-            stage1_view  <= 1'b0;
+            second_half   <= 1'b0;
+            stage1_valid  <= 1'b0;
+            stage1_second <= 1'b0;
         end else begin
-            stage1_valid <= int_valid;
-            stage1_view  <= int_view;
+            second_half   <= first_half;
+            stage1_valid  <= first_half | second_half;
+            stage1_second <= second_half;
         end
     end
 
-    always @(posedge view0_clk)
-        view0_q <= int_q;
+    wire stage1_clk;
 
+    clock_gate u_gate_stage1 (
+        .clk         (clk),
+        .enable      (first_half | second_half),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    // The upper half of view 1 is only needed in the cycle after it was
+    // taken, so loading it again in the second half does no harm
     always @(posedge stage1_clk) begin
-        stage1_last       <= int_last;
+        view1_upper       <= int_q[79:40];
+        stage1_last       <= second_half ? stage1_last : int_last;
         stage1_difference <= difference;
-        stage1_sum        <= sum;
+        stage1_spread     <= spread;
     end
 
     // ------------------------------------------------------------------
     // Stage 2: squares
     // ------------------------------------------------------------------
 
-    // The reference word is captured in the one cycle it is valid
-    wire reference_clk;
-    wire stage2_clk;
-
-    clock_gate u_gate_reference (
-        .clk         (clk),
-        .enable      (stage1_valid & ~stage1_view),
-        .test_enable (scan_en),
-        .gated_clk   (reference_clk)
-    );
-
-    clock_gate u_gate_stage2 (
-        .clk         (clk),
-        .enable      (stage1_valid & stage1_view),
-        .test_enable (scan_en),
-        .gated_clk   (stage2_clk)
-    );
-
-    reg  [63:0]  reference;
     reg          stage2_valid;
+    reg          stage2_second;
     reg          stage2_last;
-    reg  [159:0] stage2_difference_square;
-    reg  [175:0] stage2_spread_square;
+    reg  [87:0]  stage2_sum;
+    reg  [87:0]  stage2_carry;
 
-    wire [159:0] difference_square;
-    wire [175:0] spread_square;
+    wire [87:0]  merged_sum;
+    wire [87:0]  merged_carry;
 
+    // 3*D^2 + E^2 in carry-save form
     generate
-        for (j = 0; j < 8; j = j + 1) begin : g_stage2
-            wire signed [7:0]  value  = reference[8*j +: 8];
-            wire signed [10:0] total  = stage1_sum[11*j +: 11];
-            wire        [11:0] spread = $signed({value, 3'd0}) - total;
+        for (k = 0; k < 4; k = k + 1) begin : g_stage2
+            wire [19:0] difference_sum;
+            wire [19:0] difference_carry;
+            wire [21:0] spread_sum;
+            wire [21:0] spread_carry;
 
             signed_square #(.WIDTH(11)) u_difference (
-                .value  (stage1_difference[11*j +: 11]),
-                .square (difference_square[20*j +: 20])
+                .folded       (stage1_difference[11*k +: 10]),
+                .sign         (stage1_difference[11*k + 10]),
+                .square_sum   (difference_sum),
+                .square_carry (difference_carry)
             );
 
             signed_square #(.WIDTH(12)) u_spread (
-                .value  (spread),
-                .square (spread_square[22*j +: 22])
+                .folded       (stage1_spread[12*k +: 11]),
+                .sign         (stage1_spread[12*k + 11]),
+                .square_sum   (spread_sum),
+                .square_carry (spread_carry)
+            );
+
+            carry_save_tree #(.WIDTH(22), .ROWS(6)) u_merge (
+                .rows  ({{2'd0, difference_sum}, {2'd0, difference_carry},
+                         {1'b0, difference_sum, 1'b0}, {1'b0, difference_carry, 1'b0},
+                         spread_sum, spread_carry}),
+                .sum   (merged_sum[22*k +: 22]),
+                .carry (merged_carry[22*k +: 22])
             );
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (!rst_n)
-            stage2_valid <= 1'b0;
-        else
-            stage2_valid <= stage1_valid & stage1_view;
+        if (!rst_n) begin
+            stage2_valid  <= 1'b0;
+            stage2_second <= 1'b0;
+        end else begin
+            stage2_valid  <= stage1_valid;
+            stage2_second <= stage1_second;
+        end
     end
 
-    always @(posedge reference_clk)
-        reference <= ref_rdata;
+    wire stage2_clk;
+
+    clock_gate u_gate_stage2 (
+        .clk         (clk),
+        .enable      (stage1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
 
     always @(posedge stage2_clk) begin
-        stage2_last              <= stage1_last;
-        stage2_difference_square <= difference_square;
-        stage2_spread_square     <= spread_square;
+        stage2_last  <= stage1_last;
+        stage2_sum   <= merged_sum;
+        stage2_carry <= merged_carry;
     end
 
     // ------------------------------------------------------------------
-    // Stage 3: combine, shift and saturate
+    // Stage 3: add, shift and saturate
     // ------------------------------------------------------------------
-
-    wire stage3_clk;
-
-    clock_gate u_gate_stage3 (
-        .clk         (clk),
-        .enable      (stage2_valid),
-        .test_enable (scan_en),
-        .gated_clk   (stage3_clk)
-    );
 
     // Stage code 3 is reserved and runs as stage 3
     wire [2:0] shift = (task_stage == 2'd0) ? cfg_shift1 :
                        (task_stage == 2'd1) ? cfg_shift2 : cfg_shift3;
 
-    wire [127:0] cost;
+    wire [63:0] cost;
 
     generate
-        for (j = 0; j < 8; j = j + 1) begin : g_stage3
-            wire [19:0] difference_part = stage2_difference_square[20*j +: 20];
-            wire [21:0] spread_part     = stage2_spread_square[22*j +: 22];
+        for (k = 0; k < 4; k = k + 1) begin : g_stage3
+            wire [21:0] twice;
 
-            wire [21:0] twice  = {1'b0, difference_part, 1'b0} + {2'd0, difference_part} + spread_part;
+            prefix_adder #(.WIDTH(22)) u_adder (
+                .a        (stage2_sum[22*k +: 22]),
+                .b        (stage2_carry[22*k +: 22]),
+                .carry_in (1'b0),
+                .sum      (twice)
+            );
+
             wire [20:0] full   = twice[21:1];
             wire [20:0] scaled = full >> shift;
 
-            assign cost[16*j +: 16] = (|scaled[20:16]) ? 16'hFFFF : scaled[15:0];
+            assign cost[16*k +: 16] = (|scaled[20:16]) ? 16'hFFFF : scaled[15:0];
         end
     endgenerate
 
@@ -202,12 +280,37 @@ module variance (
         if (!rst_n)
             var_valid <= 1'b0;
         else
-            var_valid <= stage2_valid;
+            var_valid <= stage2_valid & stage2_second;
     end
 
-    always @(posedge stage3_clk) begin
-        var_last <= stage2_last;
-        var_cost <= cost;
+    wire lower_clk;
+    wire upper_clk;
+
+    clock_gate u_gate_lower (
+        .clk         (clk),
+        .enable      (stage2_valid & ~stage2_second),
+        .test_enable (scan_en),
+        .gated_clk   (lower_clk)
+    );
+
+    clock_gate u_gate_upper (
+        .clk         (clk),
+        .enable      (stage2_valid & stage2_second),
+        .test_enable (scan_en),
+        .gated_clk   (upper_clk)
+    );
+
+    reg  [63:0] cost_lower;
+    reg  [63:0] cost_upper;
+
+    always @(posedge lower_clk)
+        cost_lower <= cost;
+
+    always @(posedge upper_clk) begin
+        cost_upper <= cost;
+        var_last   <= stage2_last;
     end
+
+    assign var_cost = {cost_upper, cost_lower};
 
 endmodule

@@ -48,148 +48,149 @@ module warp (
     // Start of task
     // ------------------------------------------------------------------
 
-    // The H part of pixel 0 is 16*tx*h0 + 16*ty*h1 + h2 for each row of H.
-    // It is built by Horner's rule through the forward difference adders,
-    // one view after the other, in 13 steps per view. Even steps double the
-    // sum and add a bit of tx times h0, odd steps add a bit of ty times h1,
-    // and the last step multiplies by 16 and adds h2. The init runs whatever
-    // the hold, because no slot is in flight between tasks.
+    // Pixel 0 starts from 16*tx*h0 + 16*ty*h1 + h2 in each row of H, built
+    // by Horner's rule through the forward difference adders in 13 steps.
+    // Even steps double the sum and add a bit of tx times h0, odd steps add
+    // a bit of ty times h1, and the last step scales by 16 and adds h2. The
+    // init ignores the hold, because no slot is in flight between tasks.
 
     reg       init_busy;
-    reg       init_view;
     reg [3:0] init_step;
+    reg       init_first;
+    reg       init_odd;
+    reg       init_last;
+    reg [5:0] init_tx;
+    reg [5:0] init_ty;
 
+    // Step flags and the tx, ty bits come straight from flops, to keep the
+    // init decode off the slot path through the operand selects
     always @(posedge clk) begin
         if (!rst_n) begin
             init_busy  <= 1'b0;
-            init_view  <= 1'b0;
             init_step  <= 4'd0;
+            init_first <= 1'b0;
+            init_odd   <= 1'b0;
+            init_last  <= 1'b0;
+            init_tx    <= 6'd0;
+            init_ty    <= 6'd0;
             warp_ready <= 1'b0;
         end else if (task_start) begin
             init_busy  <= 1'b1;
-            init_view  <= 1'b0;
             init_step  <= 4'd0;
+            init_first <= 1'b1;
+            init_odd   <= 1'b0;
+            init_last  <= 1'b0;
+            init_tx    <= task_tx;
+            init_ty    <= {1'b0, task_ty};
             warp_ready <= 1'b0;
         end else if (init_busy) begin
-            if (init_step == LAST_STEP) begin
-                init_step <= 4'd0;
-                init_view <= 1'b1;
-                if (init_view) begin
-                    init_busy  <= 1'b0;
-                    warp_ready <= 1'b1;
-                end
-            end else begin
-                init_step <= init_step + 4'd1;
+            init_step  <= init_step + 4'd1;
+            init_first <= 1'b0;
+            init_odd   <= ~init_odd;
+            init_last  <= init_step == LAST_STEP - 4'd1;
+            if (init_odd) begin
+                init_tx <= {init_tx[4:0], 1'b0};
+                init_ty <= {init_ty[4:0], 1'b0};
+            end
+            if (init_last) begin
+                init_busy  <= 1'b0;
+                warp_ready <= 1'b1;
             end
         end
     end
-
-    wire [2:0] bit_index = 3'd5 - init_step[3:1];
-    wire [5:0] ty_padded = {1'b0, task_ty};
-    wire       tx_bit    = task_tx[bit_index];
-    wire       ty_bit    = ty_padded[bit_index];
 
     // ------------------------------------------------------------------
     // Forward differences
     // ------------------------------------------------------------------
 
-    wire         term_view  = init_busy ? init_view : hyp_view;
-    wire [215:0] terms       = term_view ? cfg_terms1[215:0] : cfg_terms0[215:0];
-    wire [71:0]  depth_terms = hyp_view ? cfg_terms1[287:216] : cfg_terms0[287:216];
+    // Each view has its own adders, so that no view select sits ahead of
+    // them on the slot path. The pixel index of a view moves by at most one
+    // from slot to slot, so its lowest bit tells a new pixel.
 
-    reg  [107:0] current_0;
-    reg  [107:0] current_1;
-    reg  [107:0] start_0;
-    reg  [107:0] start_1;
-    reg  [7:0]   pixel_0;
-    reg  [7:0]   pixel_1;
-
-    wire [107:0] current_sel = term_view ? current_1 : current_0;
-    wire [107:0] start_sel   = term_view ? start_1 : start_0;
-    wire         slot_step   = hyp_pixel != (hyp_view ? pixel_1 : pixel_0);
     wire         slot_new_row = hyp_pixel[3:0] == 4'd0;
-    wire [107:0] next_all;
+    wire [215:0] current_both;
+
+    genvar v;
 
     generate
-        for (k = 0; k < 3; k = k + 1) begin : component
-            wire [23:0] column_raw = terms[24*(3*k) +: 24];
-            wire [23:0] row_raw    = terms[24*(3*k+1) +: 24];
-            wire [23:0] offset_raw = terms[24*(3*k+2) +: 24];
-            wire [35:0] column_term = {{12{column_raw[23]}}, column_raw};
-            wire [35:0] row_term    = {{12{row_raw[23]}}, row_raw};
-            wire [35:0] offset_term = {{12{offset_raw[23]}}, offset_raw};
-            wire [35:0] current     = current_sel[36*k +: 36];
-            wire [35:0] start       = start_sel[36*k +: 36];
+        for (v = 0; v < 2; v = v + 1) begin : view
+            wire [215:0] view_terms = (v == 0) ? cfg_terms0[215:0] : cfg_terms1[215:0];
+            wire         slot_view  = (v == 0) ? ~hyp_view : hyp_view;
+            wire [107:0] next;
+            wire         gated_clk;
 
-            reg  [35:0] operand_a;
-            reg  [35:0] operand_b;
+            reg  [107:0] current;
+            reg  [107:0] start;
+            reg          pixel_odd;
 
-            always @* begin
-                if (init_busy) begin
-                    if (init_step == LAST_STEP) begin
-                        operand_a = {current[31:0], 4'd0};
-                        operand_b = offset_term;
-                    end else if (!init_step[0]) begin
-                        operand_a = (init_step == 4'd0) ? 36'd0 : {current[34:0], 1'b0};
-                        operand_b = tx_bit ? column_term : 36'd0;
+            wire slot_step = hyp_pixel[0] ^ pixel_odd;
+            wire row_step  = slot_step & slot_new_row;
+
+            for (k = 0; k < 3; k = k + 1) begin : component
+                wire [23:0] column_raw  = view_terms[24*(3*k) +: 24];
+                wire [23:0] row_raw     = view_terms[24*(3*k+1) +: 24];
+                wire [23:0] offset_raw  = view_terms[24*(3*k+2) +: 24];
+                wire [35:0] column_term = {{12{column_raw[23]}}, column_raw};
+                wire [35:0] row_term    = {{12{row_raw[23]}}, row_raw};
+                wire [35:0] offset_term = {{12{offset_raw[23]}}, offset_raw};
+                wire [35:0] sum_now     = current[36*k +: 36];
+                wire [35:0] row_start   = start[36*k +: 36];
+
+                reg  [35:0] operand_a;
+                reg  [35:0] operand_b;
+
+                always @* begin
+                    if (init_busy) begin
+                        if (init_last) begin
+                            operand_a = {sum_now[31:0], 4'd0};
+                            operand_b = offset_term;
+                        end else if (init_odd) begin
+                            operand_a = sum_now;
+                            operand_b = init_ty[5] ? row_term : 36'd0;
+                        end else begin
+                            operand_a = init_first ? 36'd0 : {sum_now[34:0], 1'b0};
+                            operand_b = init_tx[5] ? column_term : 36'd0;
+                        end
+                    end else if (row_step) begin
+                        operand_a = row_start;
+                        operand_b = row_term;
                     end else begin
-                        operand_a = current;
-                        operand_b = ty_bit ? row_term : 36'd0;
+                        operand_a = sum_now;
+                        operand_b = slot_step ? column_term : 36'd0;
                     end
-                end else if (slot_step && slot_new_row) begin
-                    operand_a = start;
-                    operand_b = row_term;
-                end else begin
-                    operand_a = current;
-                    operand_b = slot_step ? column_term : 36'd0;
                 end
+
+                prefix_adder #(.WIDTH(36)) u_step_adder (
+                    .a        (operand_a),
+                    .b        (operand_b),
+                    .carry_in (1'b0),
+                    .sum      (next[36*k +: 36])
+                );
             end
 
-            prefix_adder #(.WIDTH(36)) u_step_adder (
-                .in_a (operand_a),
-                .in_b (operand_b),
-                .sum  (next_all[36*k +: 36])
+            clock_gate u_view_gate (
+                .clk         (clk),
+                .enable      (init_busy | (!hold & hyp_valid & slot_view)),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
             );
+
+            always @(posedge gated_clk) begin
+                current <= next;
+                if (init_busy | row_step)
+                    start <= next;
+                pixel_odd <= ~init_busy & hyp_pixel[0];
+            end
+
+            assign current_both[108*v +: 108] = current;
         end
     endgenerate
-
-    // Accumulators, one clock gate per view
-    wire start_write = init_busy | (slot_step & slot_new_row);
-    wire view0_clk;
-    wire view1_clk;
-
-    clock_gate u_view0_gate (
-        .clk         (clk),
-        .enable      ((init_busy & ~init_view) | (!hold & hyp_valid & ~hyp_view)),
-        .test_enable (scan_en),
-        .gated_clk   (view0_clk)
-    );
-
-    clock_gate u_view1_gate (
-        .clk         (clk),
-        .enable      ((init_busy & init_view) | (!hold & hyp_valid & hyp_view)),
-        .test_enable (scan_en),
-        .gated_clk   (view1_clk)
-    );
-
-    always @(posedge view0_clk) begin
-        current_0 <= next_all;
-        if (start_write)
-            start_0 <= next_all;
-        pixel_0 <= init_busy ? 8'd0 : hyp_pixel;
-    end
-
-    always @(posedge view1_clk) begin
-        current_1 <= next_all;
-        if (start_write)
-            start_1 <= next_all;
-        pixel_1 <= init_busy ? 8'd0 : hyp_pixel;
-    end
 
     // ------------------------------------------------------------------
     // Stage 1: depth product trees
     // ------------------------------------------------------------------
 
+    wire [71:0]     depth_terms = hyp_view ? cfg_terms1[287:216] : cfg_terms0[287:216];
     wire [3*52-1:0] depth_tree_sum;
     wire [3*52-1:0] depth_tree_carry;
 
@@ -211,7 +212,6 @@ module warp (
     wire diff_clk;
     reg                 diff_valid;
     reg [TAG_WIDTH-1:0] diff_tag;
-    reg [107:0]         diff_h;
     reg [3*52-1:0]      diff_sum;
     reg [3*52-1:0]      diff_carry;
 
@@ -231,7 +231,6 @@ module warp (
 
     always @(posedge diff_clk) begin
         diff_tag   <= {hyp_view, hyp_pixel, hyp_last};
-        diff_h     <= next_all;
         diff_sum   <= depth_tree_sum;
         diff_carry <= depth_tree_carry;
     end
@@ -241,6 +240,11 @@ module warp (
     // ------------------------------------------------------------------
 
     // H enters at bit 16, so the floor of d*e/2^16 falls out of one add.
+    // H is read from the accumulator of the slot's view, which keeps this
+    // slot's value until the next slot of that view is taken. The views
+    // alternate slot by slot, so that slot is always at least a stage behind.
+
+    wire [107:0] diff_h = diff_tag[TAG_WIDTH-1] ? current_both[215:108] : current_both[107:0];
 
     wire [107:0] homogeneous;
 
@@ -259,10 +263,12 @@ module warp (
             );
 
             prefix_adder #(.WIDTH(52)) u_merge_adder (
-                .in_a (merge_sum),
-                .in_b (merge_carry),
-                .sum  (total)
+                .a        (merge_sum),
+                .b        (merge_carry),
+                .carry_in (1'b0),
+                .sum      (total)
             );
+
             assign homogeneous[36*k +: 36] = total[51:16];
         end
     endgenerate
@@ -394,7 +400,7 @@ module warp (
     end
 
     // ------------------------------------------------------------------
-    // Stage 10: tile position, fractions and visible flags
+    // Stage 10: tile position, fractions and inside flags
     // ------------------------------------------------------------------
 
     // The origin enters at bit 31, so one add gives c = (xs >> 4) - sx in
@@ -425,27 +431,29 @@ module warp (
     wire [44:0] place_y;
 
     prefix_adder #(.WIDTH(45)) u_place_adder_x (
-        .in_a (place_sum_x),
-        .in_b (place_carry_x),
-        .sum  (place_x)
+        .a        (place_sum_x),
+        .b        (place_carry_x),
+        .carry_in (1'b0),
+        .sum      (place_x)
     );
 
     prefix_adder #(.WIDTH(45)) u_place_adder_y (
-        .in_a (place_sum_y),
-        .in_b (place_carry_y),
-        .sum  (place_y)
+        .a        (place_sum_y),
+        .b        (place_carry_y),
+        .carry_in (1'b0),
+        .sum      (place_y)
     );
 
-    wire [13:0] column  = place_x[44:31];
-    wire [13:0] row     = place_y[44:31];
+    wire [13:0] column = place_x[44:31];
+    wire [13:0] row    = place_y[44:31];
 
-    wire column_low  = column[13:5] == 9'd0;
-    wire row_low     = row[13:4] == 10'd0;
-    wire column_in0  = column_low;
-    wire column_in1  = (&column) | (column_low & ~&column[4:0]);
-    wire row_in0     = row_low;
-    wire row_in1     = (&row) | (row_low & ~&row[3:0]);
-    wire visible      = ~project_outside;
+    wire column_low = column[13:5] == 9'd0;
+    wire row_low    = row[13:4] == 10'd0;
+    wire column_in0 = column_low;
+    wire column_in1 = (&column) | (column_low & ~&column[4:0]);
+    wire row_in0    = row_low;
+    wire row_in1    = (&row) | (row_low & ~&row[3:0]);
+    wire visible    = ~project_outside;
 
     wire out_clk;
 
