@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------
+# nacrite_shift.sdc  Scan shift mode constraints
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+set core_period   10000.0
+set fabric_period 10000.0
+
+create_clock -name clk  -period $core_period   [get_ports clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+
+set_clock_uncertainty -setup 75 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Shift holds every scan flop on its scan input
+set_case_analysis 1 [get_ports scan_en]
+# Tester drives both resets past their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# The tester and pad ring keep 40% of the shift period
+set stream_delay  4000.0
+set fabric_delay  4000.0
+set control_delay 4000.0
+
+source [file join [file dirname [info script]] nacrite_common.sdc]

@@ -1,0 +1,183 @@
+# ------------------------------------------------------------------
+# backend.mk  Scan, clock tree, routing, hand-off views and checks
+# ------------------------------------------------------------------
+
+BACKEND_THREADS ?= 4
+BACKEND_ENV     := $(FLOW_ENV) BACKEND_THREADS=$(BACKEND_THREADS)
+FINAL           := $(BUILD)/final
+CORNERS         := slow fast
+
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: scan cts route finish spef views gds handoff \
+        check-shift check-xprop check-slvt check-refill checks check-selftest
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/scan.sha256: $(BUILD)/placed.odb flow/scan.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/scan.odb $(BUILD)/scan_chains.txt $(BUILD)/scan.v &: $(BUILD)/stamps/scan.sha256
+	$(BACKEND_ENV) $(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log 2>&1 \
+	    || { tail -20 $(BUILD)/scan.log; exit 1; }
+	grep "^scan:" $(BUILD)/scan.log
+
+scan: $(BUILD)/scan.odb
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/cts.sha256: $(BUILD)/scan.odb flow/cts.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts.sha256
+	$(BACKEND_ENV) $(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 \
+	    || { tail -20 $(BUILD)/cts.log; exit 1; }
+
+cts: $(BUILD)/cts.odb
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/route.sha256: $(BUILD)/cts.odb flow/route.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/routed.odb: $(BUILD)/stamps/route.sha256
+	$(BACKEND_ENV) $(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 \
+	    || { tail -20 $(BUILD)/route.log; exit 1; }
+	cat $(BUILD)/reports/route_summary.rpt
+
+route: $(BUILD)/routed.odb
+
+# ------------------------------------------------------------------
+# Final database, netlist and abstract
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/finish.sha256: $(BUILD)/routed.odb flow/finish.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FINAL)/nacrite.odb $(FINAL)/nacrite.def $(FINAL)/nacrite.v $(FINAL)/nacrite.lef &: $(BUILD)/stamps/finish.sha256
+	mkdir -p $(FINAL)
+	$(BACKEND_ENV) $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 \
+	    || { tail -20 $(BUILD)/finish.log; exit 1; }
+
+finish: $(FINAL)/nacrite.odb
+
+# ------------------------------------------------------------------
+# Parasitics and timing views, one corner a session
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/extract.sha256: $(FINAL)/nacrite.odb flow/extract.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(FINAL)/nacrite_%.spef: $(BUILD)/stamps/extract.sha256
+	$(BACKEND_ENV) CORNER=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/extract_$*.log; exit 1; }
+
+$(BUILD)/stamps/views_%.sha256: $(FINAL)/nacrite_%.spef flow/views.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(FINAL)/nacrite_%.lib: $(BUILD)/stamps/views_%.sha256
+	$(BACKEND_ENV) CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+
+# Pattern-rule files are kept, or make would delete them as intermediates
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/stamps/views_$(corner).sha256 \
+                $(FINAL)/nacrite_$(corner).spef $(FINAL)/nacrite_$(corner).lib)
+
+spef:  $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef)
+views: $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).lib)
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The fakeram macros ship no layout and stay empty cells in the stream
+$(BUILD)/stamps/gds.sha256: $(FINAL)/nacrite.def flow/stream.py FORCE
+	$(stamp)
+
+$(FINAL)/nacrite.gds: $(BUILD)/stamps/gds.sha256
+	klayout -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+	    -rd design_def=$(FINAL)/nacrite.def -rd top=nacrite -rd out=$@ -rd empty='fakeram.*' \
+	    -r flow/stream.py > $(BUILD)/stream.log 2>&1 || { tail -20 $(BUILD)/stream.log; exit 1; }
+	tail -1 $(BUILD)/stream.log
+
+gds: $(FINAL)/nacrite.gds
+
+handoff: finish spef views gds
+
+# ------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------
+
+XPROP_NETLIST ?= $(FINAL)/nacrite.v
+SLVT_DB       ?= $(FINAL)/nacrite.odb
+
+check-shift: $(FINAL)/nacrite.v $(BUILD)/scan_chains.txt
+	python3 scripts/shift_sim.py --netlist $(FINAL)/nacrite.v --chains $(BUILD)/scan_chains.txt
+
+check-xprop: $(XPROP_NETLIST)
+	python3 scripts/xprop_sim.py --netlist $(XPROP_NETLIST)
+
+check-slvt: $(SLVT_DB)
+	CHECK_DB=$(SLVT_DB) $(OPENROAD) scripts/check_slvt.tcl 2>&1 | grep "^check_slvt:"
+
+check-refill:
+	python3 scripts/refill_bound.py
+
+checks: check-shift check-xprop check-slvt check-refill
+
+# ------------------------------------------------------------------
+# Check self-test
+# ------------------------------------------------------------------
+
+# Each check must reject one bad input: a chain list with two flops
+# swapped, a netlist whose ready flop has no reset, a database that is two
+# thirds SLVT, and a tap fetch that starts its refill three cycles late.
+SELFTEST := $(BUILD)/selftest
+
+$(SELFTEST)/swapped_chains.txt: $(BUILD)/scan_chains.txt
+	mkdir -p $(@D)
+	awk '/^  flop/ && ++count == 2 {held = $$0; next} {print} /^  flop/ && count == 3 && held != "" {print held; held = ""}' $< > $@
+	! cmp -s $< $@
+
+$(SELFTEST)/slvt_heavy.odb:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	    'read_lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef' \
+	    'read_lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef' \
+	    'read_lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
+	    'set db [ord::get_db]' \
+	    'set block [odb::dbBlock_create [odb::dbChip_create $$db [$$db getTech]] slvt_heavy]' \
+	    'odb::dbInst_create $$block [$$db findMaster INVx1_ASAP7_75t_SL] first' \
+	    'odb::dbInst_create $$block [$$db findMaster INVx1_ASAP7_75t_SL] second' \
+	    'odb::dbInst_create $$block [$$db findMaster INVx1_ASAP7_75t_L] third' \
+	    'write_db $@' > $(@D)/slvt_heavy.tcl
+	$(OPENROAD) $(@D)/slvt_heavy.tcl > $(@D)/slvt_heavy.log 2>&1
+
+$(SELFTEST)/tap_fetch.v: rtl/tap_fetch.v
+	mkdir -p $(@D)
+	sed 's/wire refill_start  = miss & ~refill_busy;/reg miss_seen, miss_seen_again; always @(posedge clk) begin miss_seen <= skid_valid; miss_seen_again <= miss_seen; end wire refill_start = miss \& ~refill_busy \& miss_seen_again;/' $< > $@
+	grep -q miss_seen_again $@
+
+check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELFTEST)/tap_fetch.v $(BUILD)/scan.v
+	if python3 scripts/shift_sim.py --netlist $(BUILD)/scan.v --chains $(SELFTEST)/swapped_chains.txt \
+	        > $(SELFTEST)/shift.log; then cat $(SELFTEST)/shift.log; exit 1; fi
+	grep "^shift_sim: FAIL" $(SELFTEST)/shift.log
+	if python3 scripts/xprop_sim.py --netlist tests/cases/xprop_unreset.v > $(SELFTEST)/xprop.log; then \
+	    cat $(SELFTEST)/xprop.log; exit 1; fi
+	grep "^xprop_sim: FAIL" $(SELFTEST)/xprop.log
+	if CHECK_DB=$(SELFTEST)/slvt_heavy.odb $(OPENROAD) scripts/check_slvt.tcl > $(SELFTEST)/slvt.log 2>&1; then \
+	    grep "^check_slvt" $(SELFTEST)/slvt.log; exit 1; fi
+	grep "^check_slvt: FAIL" $(SELFTEST)/slvt.log
+	if python3 scripts/refill_bound.py --tap-fetch $(SELFTEST)/tap_fetch.v > $(SELFTEST)/refill.log; then \
+	    cat $(SELFTEST)/refill.log; exit 1; fi
+	grep "^refill_bound: FAIL" $(SELFTEST)/refill.log
+	@echo "check-selftest: PASS, every check rejected its bad input"
