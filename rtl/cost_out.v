@@ -40,11 +40,12 @@ module cost_out (
     wire       pop  = cost_tvalid & cost_tready;
     wire [3:0] count_next = count + {3'd0, push} - {3'd0, pop};
 
-    // Up to nine slots can still reach the buffer after the last cycle in
-    // which the count was below THRESHOLD: seven read in the cycles before,
-    // now between tap_* and var_*, and two more reads, because hold follows
-    // cost_afull by one cycle. Slots alternate views, so at most five of
-    // them are vectors, and 3 + 5 fills the 8 entries exactly.
+    // Threshold arithmetic. After the last cycle with the count below
+    // THRESHOLD, at most nine slots can still arrive: seven read in the
+    // seven cycles before it (a slot takes seven cycles from its tap read
+    // to var_valid), and two more reads, because hold follows cost_afull
+    // by one cycle. Slots alternate views, so at most five are vectors,
+    // and (THRESHOLD - 1) + 5 = 8 fills the buffer exactly.
     always @(posedge clk) begin
         if (!rst_n) begin
             write_select  <= {{(DEPTH-1){1'b0}}, 1'b1};
@@ -112,7 +113,9 @@ module cost_out (
 
     wire [128:0] head = select_head(entries, read_select);
 
+    // The entries have no reset, so cost_tlast is qualified by cost_tvalid
+    // to keep it known from reset on
     assign cost_tdata = head[127:0];
-    assign cost_tlast = head[128];
+    assign cost_tlast = head[128] & cost_tvalid;
 
 endmodule

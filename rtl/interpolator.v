@@ -88,13 +88,11 @@ module interpolator (
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_horizontal
             for (side = 0; side < 2; side = side + 1) begin : g_side
-                wire [63:0]  left_taps  = side ? tap_g : tap_a;
-                wire [63:0]  right_taps = side ? tap_h : tap_b;
-                wire [7:0]   left       = left_taps[8*j +: 8] ^ 8'h80;
-                wire [7:0]   right      = right_taps[8*j +: 8] ^ 8'h80;
-                wire [11:0]  partial_sum;
-                wire [11:0]  partial_carry;
-                wire [11:0]  blend;
+                wire [7:0]  left  = (side ? tap_g[8*j +: 8] : tap_a[8*j +: 8]) ^ 8'h80;
+                wire [7:0]  right = (side ? tap_h[8*j +: 8] : tap_b[8*j +: 8]) ^ 8'h80;
+                wire [11:0] partial_sum;
+                wire [11:0] partial_carry;
+                wire [11:0] blend;
 
                 carry_save_tree #(.WIDTH(12), .ROWS(5)) u_tree (
                     .rows  (narrow_rows(left, right, tap_fx)),
@@ -149,10 +147,11 @@ module interpolator (
 
     wire [79:0] q;
 
-    // The blend carries 16*2048 from the stage 1 offsets. The constant
-    // row adds 0x8000, which removes it modulo 2^16, and 32, which makes
-    // floor(sum/64) round half up. On an exact tie that result is odd exactly when it overshoots
-    // the even neighbour, and clearing bit 0 gives round half to even.
+    // The blend carries 16*2048 from the stage 1 offsets. The constant row
+    // adds 0x8000, which cancels it modulo 2^16, and 32, which makes
+    // floor(sum/64) round half up. On an exact tie that result is odd
+    // exactly when it overshoots the even neighbour, so clearing bit 0
+    // gives round half to even.
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_vertical
             wire [15:0] partial_sum;

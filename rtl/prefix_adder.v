@@ -25,13 +25,22 @@ module prefix_adder #(
 
     // Group terms after level l sit at [WIDTH*l +: WIDTH], with bit 0
     // folding in the carry input, so group i covers bits i down to 0 at
-    // the end. The merged levels are kept because full adder extraction
-    // in synthesis would otherwise fold the tree back into a ripple.
+    // the end
     wire [WIDTH-1:0] propagate    = a ^ b;
     wire [WIDTH-1:0] bit_generate = (a & b) | {{(WIDTH-1){1'b0}}, propagate[0] & carry_in};
 
-    (* keep *) wire [WIDTH*LEVELS-1:0] group_generate;
-    (* keep *) wire [WIDTH*LEVELS-1:0] group_propagate;
+    wire [WIDTH*LEVELS-1:0] group_generate;
+    wire [WIDTH*LEVELS-1:0] group_propagate;
+
+    // From 24 bits up the merged levels are kept, because logic
+    // optimization would otherwise trade the log-depth tree for a smaller,
+    // slower one. Narrower adders meet timing either way and are left free.
+    generate
+        if (WIDTH >= 24) begin : g_keep
+            (* keep *) wire [WIDTH*LEVELS-1:0] kept_generate  = group_generate;
+            (* keep *) wire [WIDTH*LEVELS-1:0] kept_propagate = group_propagate;
+        end
+    endgenerate
 
     genvar level, i;
     generate

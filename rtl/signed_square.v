@@ -30,8 +30,14 @@ module signed_square #(
     genvar i;
     generate
         for (i = 0; i < N; i = i + 1) begin : g_row
-            wire [OUT-1:0] products = ({{(OUT-N){1'b0}}, folded} >> (i + 1)) << (2 * i + 2);
             wire [OUT-1:0] diagonal = {{(OUT-1){1'b0}}, 1'b1} << (2 * i);
+            wire [OUT-1:0] products;
+
+            if (i < N - 1) begin : g_products
+                assign products = ({{(OUT-N){1'b0}}, folded} >> (i + 1)) << (2 * i + 2);
+            end else begin : g_none
+                assign products = {OUT{1'b0}};
+            end
 
             assign triangle[OUT*i +: OUT] = {OUT{folded[i]}} & (products | diagonal);
         end

@@ -64,17 +64,19 @@ module tap_fetch (
     // one slot and then stops. It reloads from the warp output whenever
     // it is empty, so it needs no separate load enable.
     reg         skid_valid;
-    reg  [32:0] skid_slot;
+    reg  [31:0] skid_slot;
 
-    wire [32:0] wp_slot = {wp_view, wp_pixel, wp_last, wp_col, wp_row,
+    // Column bit 5 only matters for columns outside the tile, which the
+    // inside flags already mark
+    wire [31:0] wp_slot = {wp_view, wp_pixel, wp_last, wp_col[4:0], wp_row,
                            wp_c0_in, wp_c1_in, wp_r0_in, wp_r1_in, wp_fx, wp_fy};
 
     wire        request = skid_valid | (wp_valid & ~hold);
-    wire [32:0] current = skid_valid ? skid_slot : wp_slot;
+    wire [31:0] current = skid_valid ? skid_slot : wp_slot;
 
-    wire        current_view  = current[32];
-    wire [7:0]  current_pixel = current[31:24];
-    wire        current_last  = current[23];
+    wire        current_view  = current[31];
+    wire [7:0]  current_pixel = current[30:23];
+    wire        current_last  = current[22];
     wire [4:0]  current_col   = current[21:17];
     wire [4:0]  current_row   = current[16:12];
     wire        current_c0_in = current[11];
@@ -84,7 +86,7 @@ module tap_fetch (
     wire [3:0]  current_fx    = current[7:4];
     wire [3:0]  current_fy    = current[3:0];
 
-    wire        skid_view     = skid_slot[32];
+    wire        skid_view     = skid_slot[31];
     wire [4:0]  skid_col      = skid_slot[21:17];
     wire [4:0]  skid_row      = skid_slot[16:12];
     wire        skid_r0_in    = skid_slot[9];
@@ -97,9 +99,9 @@ module tap_fetch (
     // Tag index is {view, column mod 4}. The tag keeps column bits [4:2]
     // and the upper row of the pair as the low five bits of r, which
     // tells r = -1 apart from every row a pair can start on.
-    reg  [7:0]  tag_valid;
-    reg  [23:0] tag_column;
-    reg  [39:0] tag_row;
+    wire [7:0]  tag_valid;
+    wire [23:0] tag_column;
+    wire [39:0] tag_row;
 
     wire [1:0]  slot0        = current_col[1:0];
     wire [1:0]  slot1        = current_col[1:0] + 2'd1;
@@ -144,6 +146,10 @@ module tap_fetch (
     // Refill sequence
     // ------------------------------------------------------------------
 
+    // A miss found in cycle t addresses the banks for the first missing
+    // pair in t+1 and writes it in t+2, while the second pair, if any, is
+    // addressed in t+2 and written in t+3. The skid slot then hits.
+    //
     // Pairs still to fetch: column c first, then c+1
     reg         pending0;
     reg         pending1;
@@ -217,27 +223,39 @@ module tap_fetch (
 
     wire [2:0]  fetch_entry = {skid_view, fetch_column[1:0]};
 
-    always @(posedge clk) begin
-        if (fetch_valid) begin
-            tag_column[3*fetch_entry +: 3] <= fetch_column[4:2];
-            tag_row[5*fetch_entry +: 5]    <= skid_row;
-        end
-    end
+    // Each tag is a register of its own. Part-select writes to shared tag
+    // vectors in one process were synthesized unlike their simulation by
+    // the slang front end. Clearing wins over a refill in the same cycle, so the skid slot
+    // will miss again and refetch.
+    genvar t;
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : g_tag
+            wire write_tag = fetch_valid & (fetch_entry == t);
+            wire clear_tag = (t < 4) ? fill_view0_seen : fill_view1_seen;
 
-    // Clearing wins over a refill in the same cycle, so the skid slot
-    // will miss again and refetch
-    always @(posedge clk) begin
-        if (!rst_n || task_start)
-            tag_valid <= 8'd0;
-        else begin
-            if (fetch_valid)
-                tag_valid[fetch_entry] <= 1'b1;
-            if (fill_view0_seen)
-                tag_valid[3:0] <= 4'd0;
-            if (fill_view1_seen)
-                tag_valid[7:4] <= 4'd0;
+            reg       valid;
+            reg [2:0] column;
+            reg [4:0] row;
+
+            always @(posedge clk) begin
+                if (!rst_n || task_start || clear_tag)
+                    valid <= 1'b0;
+                else if (write_tag)
+                    valid <= 1'b1;
+            end
+
+            always @(posedge clk) begin
+                if (write_tag) begin
+                    column <= fetch_column[4:2];
+                    row    <= skid_row;
+                end
+            end
+
+            assign tag_valid[t]         = valid;
+            assign tag_column[3*t +: 3] = column;
+            assign tag_row[5*t +: 5]    = row;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Register file and tap read

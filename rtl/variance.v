@@ -36,9 +36,10 @@ module variance (
     // and needs two squares instead of four.
     //
     // A vector is worked on in two halves, channels 0-3 in the cycle view 1
-    // is at the input and channels 4-7 in the next. View 1 slots are at
-    // least two cycles apart, so the halves never collide, and one set of
-    // arithmetic serves all eight channels.
+    // is at the input and channels 4-7 in the next. Every slot has a tap
+    // read cycle of its own and views alternate, so view 1 slots are at
+    // least two cycles apart and the halves never collide. One set of
+    // arithmetic then serves all eight channels.
 
     // ------------------------------------------------------------------
     // Reference read and view 0 capture
@@ -185,13 +186,12 @@ module variance (
     reg          stage2_valid;
     reg          stage2_second;
     reg          stage2_last;
-    reg  [87:0]  stage2_sum;
-    reg  [87:0]  stage2_carry;
+    reg  [263:0] stage2_rows;
 
-    wire [87:0]  merged_sum;
-    wire [87:0]  merged_carry;
+    wire [263:0] merged_rows;
 
-    // 3*D^2 + E^2 in carry-save form
+    // 3*D^2 + E^2 is left as three rows. The last 3:2 layer runs in stage 3,
+    // which has the slack for it.
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_stage2
             wire [19:0] difference_sum;
@@ -213,13 +213,30 @@ module variance (
                 .square_carry (spread_carry)
             );
 
-            carry_save_tree #(.WIDTH(22), .ROWS(6)) u_merge (
-                .rows  ({{2'd0, difference_sum}, {2'd0, difference_carry},
-                         {1'b0, difference_sum, 1'b0}, {1'b0, difference_carry, 1'b0},
-                         spread_sum, spread_carry}),
-                .sum   (merged_sum[22*k +: 22]),
-                .carry (merged_carry[22*k +: 22])
+            wire [21:0] first_sum;
+            wire [21:0] first_carry;
+            wire [21:0] second_sum;
+            wire [21:0] second_carry;
+
+            carry_save_tree #(.WIDTH(22), .ROWS(3)) u_merge_first (
+                .rows  ({{2'd0, difference_sum}, {2'd0, difference_carry}, {1'b0, difference_sum, 1'b0}}),
+                .sum   (first_sum),
+                .carry (first_carry)
             );
+
+            carry_save_tree #(.WIDTH(22), .ROWS(3)) u_merge_second (
+                .rows  ({{1'b0, difference_carry, 1'b0}, spread_sum, spread_carry}),
+                .sum   (second_sum),
+                .carry (second_carry)
+            );
+
+            carry_save_tree #(.WIDTH(22), .ROWS(3)) u_merge_third (
+                .rows  ({first_sum, first_carry, second_sum}),
+                .sum   (merged_rows[66*k +: 22]),
+                .carry (merged_rows[66*k + 22 +: 22])
+            );
+
+            assign merged_rows[66*k + 44 +: 22] = second_carry;
         end
     endgenerate
 
@@ -243,9 +260,8 @@ module variance (
     );
 
     always @(posedge stage2_clk) begin
-        stage2_last  <= stage1_last;
-        stage2_sum   <= merged_sum;
-        stage2_carry <= merged_carry;
+        stage2_last <= stage1_last;
+        stage2_rows <= merged_rows;
     end
 
     // ------------------------------------------------------------------
@@ -260,11 +276,19 @@ module variance (
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_stage3
+            wire [21:0] final_sum;
+            wire [21:0] final_carry;
             wire [21:0] twice;
 
+            carry_save_tree #(.WIDTH(22), .ROWS(3)) u_tree (
+                .rows  (stage2_rows[66*k +: 66]),
+                .sum   (final_sum),
+                .carry (final_carry)
+            );
+
             prefix_adder #(.WIDTH(22)) u_adder (
-                .a        (stage2_sum[22*k +: 22]),
-                .b        (stage2_carry[22*k +: 22]),
+                .a        (final_sum),
+                .b        (final_carry),
                 .carry_in (1'b0),
                 .sum      (twice)
             );

@@ -29,22 +29,30 @@ module window_rf (
 );
 
     // Entry e of either bank sits at [64*e +: 64]
-    reg [511:0] upper_rows;
-    reg [511:0] lower_rows;
+    wire [511:0] upper_rows;
+    wire [511:0] lower_rows;
 
     // ------------------------------------------------------------------
     // Write
     // ------------------------------------------------------------------
 
+    // Each entry is a register of its own. One vector written from eight
+    // processes has eight drivers in synthesis, although simulation accepts it.
     genvar e;
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_entry
+            reg [63:0] upper_row;
+            reg [63:0] lower_row;
+
             always @(posedge clk) begin
                 if (upper_write_enable && upper_write_address == e)
-                    upper_rows[64*e +: 64] <= upper_write_data;
+                    upper_row <= upper_write_data;
                 if (lower_write_enable && lower_write_address == e)
-                    lower_rows[64*e +: 64] <= lower_write_data;
+                    lower_row <= lower_write_data;
             end
+
+            assign upper_rows[64*e +: 64] = upper_row;
+            assign lower_rows[64*e +: 64] = lower_row;
         end
     endgenerate
 
