@@ -223,10 +223,10 @@ module tap_fetch (
 
     wire [2:0]  fetch_entry = {skid_view, fetch_column[1:0]};
 
-    // Each tag is a register of its own. Part-select writes to shared tag
-    // vectors in one process were synthesized unlike their simulation by
-    // the slang front end. Clearing wins over a refill in the same cycle, so the skid slot
-    // will miss again and refetch.
+    // Each tag is a register of its own, because part-select writes to
+    // shared tag vectors in one process were synthesized unlike their
+    // simulation by the slang front end. Clearing wins over a refill in the
+    // same cycle, so the skid slot will miss again and refetch.
     genvar t;
     generate
         for (t = 0; t < 8; t = t + 1) begin : g_tag
