@@ -25,7 +25,7 @@ endef
 
 .PHONY: all synth floorplan pdn global_place place check ci-place \
         check-floorplan check-floorplan-negative image clean FORCE \
-        bench function early ci signoff
+        bench function early ci signoff stage-report
 
 all: place check-floorplan
 
@@ -179,6 +179,13 @@ ci: function ci-place early check-floorplan-negative check-refill
 signoff: handoff checks check-floorplan
 	$(SIGNOFF) --out $(BUILD)/signoff/nacrite
 
+# Worst paths of the carry-save, normalize, tap-read and hold-enable stages
+stage-report: $(BUILD)/placed.odb
+	$(FLOW_ENV) STAGE_DB=$< STAGE_REPORT=$(BUILD)/reports/place_stages.rpt \
+	    $(OPENROAD) flow/report_stages.tcl > $(BUILD)/report_stages.log 2>&1 \
+	    || { tail -20 $(BUILD)/report_stages.log; exit 1; }
+	grep -E "^==|slack" $(BUILD)/reports/place_stages.rpt
+
 # ------------------------------------------------------------------
 # Pictures and cleaning
 # ------------------------------------------------------------------
@@ -186,7 +193,9 @@ signoff: handoff checks check-floorplan
 image: $(BUILD)/placed.png
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb
-	printf '%s\n' 'read_db $<' 'save_image -width 1600 $@' > $(BUILD)/image.tcl
+	printf '%s\n' 'read_db $<' \
+	    'save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@' \
+	    > $(BUILD)/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(BUILD)/image.tcl > $(BUILD)/image.log 2>&1
 
 clean:
