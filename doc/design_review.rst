@@ -10,9 +10,8 @@ The block plan was reviewed against the requirements before design work by
 working concrete cases through it, and a second reading of the plan added
 cases S1 to S6. Each finding below gives the failing case, its severity, the
 change that answers it and the testbench run (``+test=NAME`` of
-``tb/nacrite_tb.sv``) or flow run that covers it. The status column says
-whether that run has passed on the current design. Section 3 lists the
-status of every row with the run that last showed it.
+``tb/nacrite_tb.sv``) or flow run that covers it. Section 3 gives the status
+of every row with the run that last showed it.
 
 1 Findings of the Plan Review
 =============================
@@ -80,5 +79,30 @@ S6     high      ``rst_n`` gates the stream readies and valids             ``rst
 3 Status
 ========
 
-The status of each row is given in the README's table of open items together
-with the run that last showed it.
+The table below gives the state of each row on commit f38349b, with the run
+that last showed it. Bench runs are those of ``signoff run --only
+lock,design,bench``, which passed all 12.
+
+=====  ============================================================================
+ID     Status
+=====  ============================================================================
+R1     passed in ``commit``, ``core_reset`` and ``fabric_reset``
+R2     passed in ``window`` and ``core_reset``; gate simulation from random starts
+       not yet run
+R3     passed in ``fabric_reset`` and ``core_reset``
+R4     passed in ``window``; refill bound 5 cycles (``scripts/refill_bound.py``)
+R5     passed in ``order``
+R6     passed in ``window`` and ``backpressure``
+R7     passed in ``edges`` (case ``refpix``) and ``commit``
+R8     passed in ``backpressure``; ``cost_out`` 1,784 cells at synthesis
+R9     met at placement in run 6 (``runs/place_6.rst``), worst slack +2.2 ps
+R10    met at placement in run 6, channel at 46.2%, global route without overflow
+R11    ``signoff run --early`` passes the sdc items; the port budget and port
+       skew items need the routed run, which is open
+S1     passed in ``order``
+S2     passed in ``ahb`` and ``commit``
+S3     passed in ``commit``
+S4     passed in ``workload``, 3.70 cycles a vector against 7.72
+S5     passed in ``edges``
+S6     passed in ``core_reset``
+=====  ============================================================================

@@ -56,3 +56,31 @@ sources.VDD = [["M9", 6.86, 11.0], ["M9", 60.86, 11.0], ["M9", 109.46, 11.0], ["
 sources.VSS = [["M9", 9.56, 11.0], ["M9", 58.16, 11.0], ["M9", 106.76, 11.0], ["M9", 160.76, 11.0],
                ["M9", 9.56, 61.0], ["M9", 58.16, 61.0], ["M9", 106.76, 61.0], ["M9", 160.76, 61.0],
                ["M9", 9.56, 111.0], ["M9", 58.16, 111.0], ["M9", 106.76, 111.0], ["M9", 160.76, 111.0]]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# The test-mode entry comes first, since it leaves out the main mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the core reset directly"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, synchronized on both edges by u_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.commit_request_reg", "u_config.commit_ack_reg", "u_config.core_busy_reg",
+          "u_config.task_count_gray*"]
+reason = "commit handshake levels and busy flag; the Gray task count is taken only when two successive samples agree"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["held_*"]
+reason = "held configuration, copied only while the synchronized commit request is high and the fabric side refuses writes to it"
