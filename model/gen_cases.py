@@ -476,6 +476,19 @@ EDGES_TERMS = (
 EDGES = Config(d1_base=1000, d1_step=1000, d2_step=3, d3_step=5,
                shift=(5, 0, 7), terms=EDGES_TERMS)
 
+# Second configuration, committed after the tasks above. View 0 has Z = 8191
+# and lies about 512 rows down the image, so Yt = 8 Y passes 2^25 while the
+# footprint is still inside a tile at sy = 511. View 1 has Z = 4096 and
+# Y = 4096 v - 37 u - 82475 + d e1 / 2^16, so its H part is negative on every
+# pixel of tile row 0 and only the depth term (27 px at d = 32768) brings the
+# point back into the image.
+EDGES_B_TERMS = (
+    (8191, 23, 2458534, -19, 8191, 4173315, 0, 0, 8191, 60000, 45000, 0),
+    (4096, 29, -1237769, -37, 4096, -82475, 0, 0, 4096, 90000, 220000, 0),
+)
+EDGES_B = Config(d1_base=2000, d1_step=700, d2_step=96, d3_step=256,
+                 shift=(4, 1, 6), terms=EDGES_B_TERMS)
+
 
 def edge_priors(rng, kinds):
     priors = []
@@ -492,11 +505,12 @@ def edge_priors(rng, kinds):
     return priors
 
 
-def edge_item(rng, stage, tx, ty, sx, sy, kinds, **fields):
+def edge_item(rng, stage, tx, ty, sx, sy, kinds, config=0, **fields):
     depth = depth_tile(edge_priors(rng, kinds), rng)
     task = Task(stage=stage, tx=tx, ty=ty, sx=sx, sy=sy, **fields)
     return Item(task, (random_tile(rng, True), random_tile(rng, True)),
-                [random_word(rng, True) for _ in range(256)], depth, junk=rng.getrandbits(32))
+                [random_word(rng, True) for _ in range(256)], depth, config,
+                junk=rng.getrandbits(32))
 
 
 def edge_counts(config, items):
@@ -510,7 +524,8 @@ def edge_counts(config, items):
         "stage 3 d clamped to 0", "stage 3 d clamped to 65535",
         "reference -128", "reference 127", "tap -128 weighted", "tap 127 weighted",
         "sample -512", "sample 508", "cost saturated at SHIFT 0", "cost at SHIFT 7",
-        "stage field 3", "reserved task bits set"), 0)
+        "stage field 3", "reserved task bits set", "view 1 H part of Y < 0, sampled",
+        "Yt >= 2^25, sampled"), 0)
 
     for item in items:
         task = item.task
@@ -530,6 +545,7 @@ def edge_counts(config, items):
             ref = unpack_channels(item.reference[sample.pixel])
             counts["reference -128"] += -128 in ref
             counts["reference 127"] += 127 in ref
+            u, v = 16 * task.tx + (sample.pixel & 15), 16 * task.ty + (sample.pixel >> 4)
             samples = []
             for view in (0, 1):
                 point, spot = sample.points[view], sample.spots[view]
@@ -543,6 +559,14 @@ def edge_counts(config, items):
                 samples.append(bilinear(taps, spot.fx, spot.fy))
                 if spot.outside:
                     continue
+
+                # Counted only where the sample is not zero
+                sampled = any(samples[-1])
+                h3, h4, h5 = config.terms[view][3:6]
+                counts["view 1 H part of Y < 0, sampled"] += (view == 1 and sampled
+                                                              and h3 * u + h4 * v + h5 < 0)
+                counts["Yt >= 2^25, sampled"] += sampled and point.yt >= 1 << 25
+
                 c, r = spot.c, spot.r
                 counts["Z 1 to 255 taps in tile"] += small and -1 <= c <= 31 and -1 <= r <= 15
                 counts["c = -1, rows inside"] += c == -1 and 0 <= r <= 14
@@ -582,13 +606,20 @@ def case_edges():
                   stage_field=3, reserved=rng.getrandbits(13)),
         edge_item(rng, 2, 1, 0, (13, 0), (0, 0), ("focus", "random")),
     ]
-    counts = edge_counts(EDGES, items)
+    second = [
+        edge_item(rng, 3, 20, 0, (612, 20), (511, 0), ("focus", "focus", "random"), config=1),
+    ]
+
+    counts = dict.fromkeys(edge_counts(EDGES, []), 0)
+    for config, group in ((EDGES, items), (EDGES_B, second)):
+        for name, count in edge_counts(config, group).items():
+            counts[name] += count
     print("          counts are view samples, except reference (vectors) and cost (channels)")
     for name, count in counts.items():
         print(f"          {name:32s} {count:7d}")
     missing = [name for name, count in counts.items() if count == 0]
     assert not missing, f"edge situations not reached: {missing}"
-    write_case("edges", [EDGES], items)
+    write_case("edges", [EDGES, EDGES_B], items + second)
 
 
 # ------------------------------------------------------------------

@@ -1240,14 +1240,23 @@ module nacrite_tb;
     task automatic test_edges();
         int start_errors;
         int edge_tasks;
+        int slot;
 
         load_case("edges");
         start_errors = errors;
         load_and_commit(0, "edges commit");
         ready_mode = 1;
         ready_pct  = 75;
-        for (int t = 0; t < task_count; t++)
+        slot = 0;
+        for (int t = 0; t < task_count; t++) begin
+            // Drain, then commit the next configuration
+            if (task_config[t] != slot) begin
+                wait_vectors("edges", 40 * cost_count + 20000);
+                slot = task_config[t];
+                load_and_commit(slot, $sformatf("edges commit of configuration %0d", slot));
+            end
             queue_run(t, 0);
+        end
         wait_vectors("edges", 40 * cost_count + 20000);
         edge_tasks = task_count;
         group_result("edges", start_errors, $sformatf("%0d tasks, %0d vectors", task_count, vectors_checked));
@@ -1828,6 +1837,39 @@ module nacrite_tb;
         run_checked(0, 0, label);
     endtask
 
+    // Drives the transfer by hand, because hresetn has to fall in the first
+    // ERROR cycle, which the master process treats as part of one transfer
+    task automatic fabric_reset_in_error(logic write, logic [11:0] addr, string label);
+        @(negedge hclk);
+        ahb_sel   <= 1'b1;
+        ahb_trans <= T_NONSEQ;
+        ahb_write <= write;
+        ahb_size  <= 3'd2;
+        ahb_addr  <= addr;
+
+        @(negedge hclk);
+        ahb_sel   <= 1'b0;
+        ahb_trans <= T_IDLE;
+        ahb_wdata <= $urandom;
+        if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b1)
+            fail($sformatf("%s: no first ERROR cycle (readyout %b, resp %b)", label, ahb_readyout, ahb_resp));
+
+        hresetn         = 1'b0;
+        ahb_dp_ours     = 1'b0;
+        ahb_other_ready = 1'b1;
+        repeat (2) begin
+            @(negedge hclk);
+            if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+                fail($sformatf("%s: readyout %b, resp %b while hresetn is low", label, ahb_readyout, ahb_resp));
+        end
+        hresetn = 1'b1;
+
+        @(negedge hclk);
+        if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+            fail($sformatf("%s: readyout %b, resp %b after hresetn rose", label, ahb_readyout, ahb_resp));
+        reg_expect(A_ID, ID_VALUE, {label, ", next read"});
+    endtask
+
     task automatic test_fabric_reset();
         int          start_errors;
         int          seen;
@@ -1873,6 +1915,13 @@ module nacrite_tb;
         end
         reg_expect(A_STATUS, {16'h0, 8'd2, 8'h0}, "STATUS after fabric resets");
         group_result("first transfer after reset", start_errors, "");
+
+        // Fabric reset in the first cycle of an ERROR
+        start_errors = errors;
+        fabric_reset_in_error(1'b1, A_ID, "fabric reset in an ERROR to a write of ID");
+        fabric_reset_in_error(1'b0, 12'h0F0, "fabric reset in an ERROR to an unmapped read");
+        reg_expect(A_D3, 32'h0000_1359, "D3 after fabric resets in ERROR");
+        group_result("fabric reset in ERROR", start_errors, "");
 
         // Commit handshake phases
         start_errors = errors;
