@@ -14,8 +14,8 @@ and routing and the whole sign-off run are open (see Status).
 ## Targets and results
 
 The figures below come from run 6 (`runs/place_6.rst`) on RTL commit
-5be4a2e, and from `signoff run --only lock,design,bench` and `--only
-mutants` on commit f38349b.
+5be4a2e, and from `signoff run --only lock,design,bench,coverage,mutants`
+(`make function`) on commit 3fa9ebe.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Closed:
 - The bit-exact model (`model/`) and its generated cases (`tests/cases/`).
 - The full-size RTL with `LANES` = 1. All 12 bench runs pass in `signoff run
   --only lock,design,bench`. Coverage passes (90% lines and branches) and
-  mutants pass (`signoff run --only mutants`).
+  mutants pass (`signoff run --only mutants`), and CI runs all three.
 - Constraints for `func` and `shift`, and the flow through placement meeting
   the -47 ps bar. `signoff run --early` on the globally placed database
   passes (lock, placement taps, exceptions, constrained, sdc).
@@ -56,11 +56,12 @@ Open:
   mostly from a clock skew of 195 ps on `clk`.
 - Static IR drop, power, DRC, LVS, equivalence and crossings are not yet run.
   The `[[crossing]]` entries of `signoff/nacrite.toml` are not written yet.
-- Three mutants survive although the mutant bars pass (a high Booth digit of
-  the warp's y projection, the sign of view 1's Y forward difference, and
-  `hresetn` during an ERROR response). They need better tests.
-- RTL freeze, the frozen north pin order and outline, and coverage in CI
-  wait for the routed run.
+- One mutant survives although the mutant bars pass: bit 26 of Booth digit
+  8 in the warp's projection trees stuck at 1. That digit reads r1[16:15],
+  which is 01 for every point inside range, so no input reaches it; the
+  tool's proof did not finish in time to set it aside.
+- RTL freeze and the frozen north pin order and outline wait for the
+  routed run.
 - The warp is about 19,000 cells against the plan's 14,000, and the
   interpolator about 6,250 against 5,000.
 
