@@ -1,0 +1,3 @@
+name,figure,value
+nacrite,bench_issue_interval,2
+nacrite,bench_vector_cycles,3.7
