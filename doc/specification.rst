@@ -69,12 +69,12 @@ the west edge. The east and south edges carry no pins.
 
 The modes below are the names used by the SDC and the sign-off limits.
 
-=======  =========  ========  ===========================  ==============================
-Mode     ``clk``    ``hclk``  Case analysis                Setup, hold uncertainty
-=======  =========  ========  ===========================  ==============================
-func     937.5 ps   2.5 ns    ``scan_en`` 0, ``test_mode`` 0  ``clk`` 28, 8 ps; ``hclk`` 75, 8 ps
-shift    10 ns      10 ns     ``scan_en`` 1, ``test_mode`` 1  75, 8 ps on both
-=======  =========  ========  ===========================  ==============================
+=====  ========  ========  ==============================  ===================================
+Mode   ``clk``   ``hclk``  Case analysis                   Setup, hold uncertainty
+=====  ========  ========  ==============================  ===================================
+func   937.5 ps  2.5 ns    ``scan_en`` 0, ``test_mode`` 0  ``clk`` 28, 8 ps; ``hclk`` 75, 8 ps
+shift  10 ns     10 ns     ``scan_en`` 1, ``test_mode`` 1  75, 8 ps on both
+=====  ========  ========  ==============================  ===================================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 on cells and nets and a further 10% on the SRAMs, whose views are typical
@@ -314,15 +314,12 @@ converts it to a frame rate of at least 30 fps.
 The project's own scripts measure what the command does not. They are listed
 below.
 
-==============================  ===============================================
-Script                          Target
-==============================  ===============================================
-``scripts/check_floorplan.tcl`` utilization and outline, per-region utilization,
-                                macro orientation and keep-outs, pin sides and
-                                order, routing layers, scan flops and chains
-``scripts/check_slvt.tcl``      SLVT share at most 35% of cells
-``scripts/refill_bound.py``     at most six core cycles from a miss to the next
-                                tap read
-``scripts/shift_sim.py``        a shift through every scan chain
-``scripts/xprop_sim.py``        no control output unknown after reset
-==============================  ===============================================
+===============================  ====================================================================
+Script                           Target
+===============================  ====================================================================
+``scripts/check_floorplan.tcl``  utilization, outline, regions, macros, keep-outs, pins, layers, scan
+``scripts/check_slvt.tcl``       SLVT share at most 35% of cells
+``scripts/refill_bound.py``      at most six core cycles from a miss to the next tap read
+``scripts/shift_sim.py``         a shift through every scan chain
+``scripts/xprop_sim.py``         no control output unknown after reset
+===============================  ====================================================================
