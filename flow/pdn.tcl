@@ -36,7 +36,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -spa
 
 # The V6 and V8 arrays break the deck's cut spacing at pdngen's own pitch
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# Each rail meets an M9 strap through a stack of at most two cuts a layer.
+# Stacks as wide as the 1.6 um strap blocked the M3 to M7 tracks under every
+# strap and left 17,779 M3 shorts in detailed routing.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_rows 1 -max_columns 2
 
 # The M8 straps stand in a grid of their own, because inside the rail grid
 # pdngen lands the rail stacks on M8 and leaves the rails between M8 straps

@@ -66,13 +66,48 @@ cells, added 7 buffers and 75 hold buffers, and left setup at +0.1 ps and
 hold at +9.9 ps (``build/reports/route_global.rpt``). The antenna check
 found no violation.
 
-3 Open Points
+3 Project Checks
+================
+
+The project's own checks were run on this run's databases and netlists:
+
+.. code-block:: none
+
+   shift_sim: PASS, 16 chains, 6939 flops, longest 446, 459 shifts              (build/scan.v)
+   xprop_sim: PASS, task_tready fill_tready cost_tvalid cost_tlast ahb_readyout
+              ahb_resp known for 32 clk cycles after rst_n 4 clk and hresetn 2 hclk cycles
+                                                                                (build/synth/nacrite.v)
+   check_slvt: PASS, SLVT 100 of 52955 cells (0.2%, limit 35%)                  (build/cts.odb)
+   refill_bound: PASS, worst 5 cycles from miss to tap read, bound 6            (rtl/tap_fetch.v)
+
+``check_floorplan`` passed on the floorplan and placed databases.
+
+4 Detailed Routing
+==================
+
+Detailed routing with 8 threads did not converge and was stopped after three
+optimization iterations (55 minutes). The router's own counts:
+
+.. code-block:: none
+
+   iteration 0   Number of violations = 58655
+   iteration 1   Number of violations = 22835
+   iteration 2   Number of violations = 22108
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   Metal Spacing       68     48      0   2100      0     17      0     10      0
+   Short                0    105      1  17779      1      7      0      1      0
+   eolKeepOut           0   1080      0     59      0     87      0      7      0
+
+Nearly all violations are M3 shorts and spacing. The grid joins every M2 rail
+to every M9 strap that crosses it by a via stack as wide as the 1.6 um strap,
+so the M3 to M7 tracks under each strap are cut at every rail, and the M9
+straps cover about 60% of the block's width. The stacks were limited to two
+cuts a layer (``-max_columns 2`` in ``flow/pdn.tcl``), which leaves 94 um2 of
+M3 via pads in the grid, and the flow was started again from the grid as
+run 7. The drop of the narrower stacks is not yet measured.
+
+5 Open Points
 =============
 
-The tree builder takes the 28 clock gates as macro sinks and clocks them
-about 230 ps after the root, against 180 to 400 ps for the registers, so
-``clk`` shows 195 ps of setup skew between ``u_warp.init_busy_reg`` and a warp
-clock gate. A trial with ``-balance_levels`` gave the same figure
-(198.1 ps), so the gates need a tree of their own or useful skew by hand. Detailed routing, the
-final database and the sign-off run follow in this run's continuation, and
-their figures are not in this record.
+The clock tree's skew and the routing of run 7 are open. No sign-off timing,
+DRC, LVS, power or drop analysis was run on this run.

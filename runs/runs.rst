@@ -21,7 +21,7 @@ Run  RTL commit  Stage reached                  WNS (ps)           TNS (ps)   Ho
 3    df9fbc0+    detailed placement             +47.0              0          not run     not run   not run     55,107        place_1.rst
 4    df9fbc0+    detailed placement             +17.2              0          not run     not run   not run     54,856        place_1.rst
 5    df9fbc0+    global route, routing stopped  -210               -7,352     +10.0       0         stopped     54,856        backend_1.rst
-6    5be4a2e     placement; tree; global route  +2.2; +0.4; +0.1   0; 0; 0    +7.6; +9.9  0         see record  50,869        place_6.rst
+6    5be4a2e     placement; tree; global route  +2.2; +0.4; +0.1   0; 0; 0    +7.6; +9.9  0         22,108      50,869        place_6.rst
 ===  ==========  =============================  =================  =========  ==========  ========  ==========  ============  =============
 
 Runs 2 to 5 were made on working trees between the commits named and the
