@@ -19,9 +19,9 @@ The figures below come from run 6 (`runs/place_6.rst`) on RTL commit
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +2.2 ps placed, +0.4 ps after the clock tree, -50.6 ps on the global-route estimate | run 6 |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +2.2 ps placed, +0.4 ps after the clock tree, +0.1 ps after repair on the global-route estimate (not routed) | run 6 |
 | Placed timing bar of the trial netlist | WNS no worse than -47 ps | +2.2 ps | run 6 |
-| Hold at SS and FF | slack >= 0 | +7.6 ps after the tree, -4.5 ps on the global-route estimate | run 6 |
+| Hold at SS and FF | slack >= 0 | +7.6 ps after the tree, +9.9 ps after repair on the global-route estimate | run 6 |
 | Cells | about 50,000 (ceiling 100,000) | 52,631 synthesized, 50,869 placed | runs 1, 6 |
 | Issue interval over window hits | 2.0 cycles | 2.00 | bench `+test=hits` |
 | Frame rate, 640x480 | at least 30 fps (7.72 cycles a vector) | 3.70 cycles a vector, 62.6 fps | bench `+test=workload` |
@@ -51,9 +51,12 @@ Open:
 
 - Detailed routing, the final database, GDS, parasitics and the whole
   `signoff run signoff/nacrite.toml` have not completed on the full design.
-  The trial in run 5 stopped routing at 80% of the first pass. The global
-  route of run 6 shows -50.6 ps of setup and -4.5 ps of hold on its estimate,
-  mostly from a clock skew of 195 ps on `clk`.
+  Routing of run 6 stalled at 22,108 violations, nearly all M3 shorts under
+  the grid's rail-to-M9 via stacks. The stacks were narrowed to two cuts a
+  layer and run 7 routes again from the grid (`runs/place_6.rst`, section
+  4). After the tree and repair on the global-route estimate, run 6 stood at
+  +0.1 ps setup and +9.9 ps hold, with 195 ps of `clk` skew because the
+  tree builder clocks the 28 clock gates as macro sinks.
 - Static IR drop, power, DRC, LVS, equivalence and crossings are not yet run.
   The `[[crossing]]` entries of `signoff/nacrite.toml` are not written yet.
 - One mutant survives although the mutant bars pass: bit 26 of Booth digit
