@@ -23,14 +23,20 @@ Iteration   Run 6 violations    Run 7 violations
 0           58,655              13,593
 1           22,835              1,921
 2           22,108              1,345
+3           stopped             48
+4 to 6                          3, 3, 8
+7 and on                        2 (M4 metal spacing)
 ==========  ==================  ==================
 
-The run was still in its third iteration when this record was written.
+From the eighth iteration on, the router kept two M4 metal-spacing
+violations, with 256,768 um of signal wire, and was still iterating when
+this record was written.
 
 After iteration 0 the M3 shorts fell from 17,779 to 528. Each iteration took
 about 10 minutes, against 15 to 17 in run 6.
 
-Not run at the time of this record: the end of detailed routing, fill, the
+Not run at the time of this record: the end of detailed routing and the
+repair of the two spacing violations, fill, the
 final database, parasitic extraction, GDS, the hand-off views and every
 sign-off check on the routed block. The static drop of the narrower stacks
 is not measured.

@@ -24,7 +24,7 @@ Run  RTL commit  Stage reached                WNS (ps)          TNS (ps)  Hold (
 4    df9fbc0+    detailed placement           +17.2             0         not run      not run   not run  54,856        place_1.rst
 5    df9fbc0+    routing, stopped in pass 0   -210              -7,352    +10.0        0         26,943   54,856        backend_1.rst
 6    5be4a2e     routing, stopped at iter. 2  +2.2; +0.4; +0.1  0; 0; 0   +7.6; +9.9   0         22,108   50,869        place_6.rst
-7    5be4a2e     routing, iter. 3 running     +2.2; +0.4; +1.2  0; 0; 0   +7.6; +10.0  0         1,345    50,869        route_7.rst
+7    5be4a2e     routing, iter. 37 running    +2.2; +0.4; +1.2  0; 0; 0   +7.6; +10.0  0         2        50,869        route_7.rst
 ===  ==========  ===========================  ================  ========  ===========  ========  =======  ============  =============
 
 Runs 2 to 5 were made on working trees between the commits named and the

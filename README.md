@@ -54,7 +54,8 @@ Open:
   Routing of run 6 stalled at 22,108 violations, nearly all M3 shorts under
   the grid's rail-to-M9 via stacks. The stacks were narrowed to two cuts a
   layer, and run 7 from the grid on converges: 13,593, 1,921 and 1,345
-  violations after iterations 0 to 2, against 58,655, 22,835 and 22,108
+  violations after iterations 0 to 2, against 58,655, 22,835 and 22,108,
+  and two M4 spacing violations from the eighth iteration on
   (`runs/route_7.rst`). Its routing had not finished when this README was
   written. After the tree and repair on the global-route estimate, run 6 stood at
   +0.1 ps setup and +9.9 ps hold, with 195 ps of `clk` skew because the
