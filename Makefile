@@ -24,7 +24,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan pdn global_place place check ci-place \
-        check-floorplan check-floorplan-negative image clean FORCE \
+        check-floorplan check-final check-floorplan-negative image clean FORCE \
         bench function early ci signoff stage-report
 
 all: place check-floorplan
@@ -176,7 +176,10 @@ ci: function ci-place early check-floorplan-negative check-refill
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks
-signoff: handoff checks check-floorplan
+check-final: $(BUILD)/final/nacrite.odb
+	$(FLOW_ENV) CHECK_DB=$< CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: handoff checks check-floorplan check-final
 	$(SIGNOFF) --out $(BUILD)/signoff/nacrite
 
 # Worst paths of the carry-save, normalize, tap-read and hold-enable stages

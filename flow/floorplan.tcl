@@ -67,22 +67,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Height from area = aspect * height^2, snapped to whole rows and sites
-foreach lib [$db getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} break
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area  [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+# The outline is frozen with the RTL. It was derived from the synthesized
+# area at the planned utilization and aspect, snapped to rows and sites.
+lassign $core_size core_width core_height
+set core_area [expr {$core_width * $core_height}]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]
+puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "outline: core %.3f x %.3f um, aspect %.4f, utilization %.2f%%" \
     $core_width $core_height [expr {$core_width / $core_height}] \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 set core_left   $core_margin
 set core_bottom $core_margin
@@ -142,7 +135,7 @@ lassign [macro_size u_depth] depth_width depth_height
 set view1_left  [expr {$core_right - $bank_width}]
 set view0_left  [expr {$view1_left - $channel_width - $bank_width}]
 set lower_row   $core_bottom
-set upper_row   [expr {$core_bottom + $bank_height}]
+set upper_row   [expr {$core_bottom + $bank_height + $bank_gap}]
 set half_line   [expr {$core_left + $core_width / 2}]
 
 set macro_location [dict create \

@@ -23,11 +23,15 @@ set macro_masters       {fakeram_256x64 fakeram7_256x32}
 
 set core_utilization    0.52
 set core_aspect         1.4
+set core_size           {169.722 121.230}
 set utilization_margin  0.01
 set aspect_margin       0.01
 set core_margin         2.16
 set site_name           asap7sc7p5t
 set channel_width       40.0
+# The upper banks' lowest pins lie 48 nm above their edge, and M4 needs
+# 72 nm from a pin to the wide obstruction of the bank below
+set bank_gap            0.144
 set macro_halo          2.0
 set tap_distance        25
 set pin_order_file      constraints/pin_order.txt

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
+    } elseif {[$master getType] ne "CORE_WELLTAP" && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -101,7 +101,7 @@ foreach {wrapper side orientation} $macro_plan {
 # Expected sides, each a list of {description condition}
 proc side_rules {wrapper side} {
     upvar boxes boxes
-    global core_left core_bottom core_right core_top half_line channel_width tolerance
+    global core_left core_bottom core_right core_top half_line channel_width bank_gap tolerance
     lassign [dict get $boxes $wrapper] x1 y1 x2 y2
     switch $side {
         cluster_view0_south {
@@ -112,7 +112,7 @@ proc side_rules {wrapper side} {
         }
         cluster_view0_north {
             lassign [dict get $boxes u_src0_even] sx1 sy1 sx2 sy2
-            return [list "stacked on u_src0_even" [expr {[near $y1 $sy2] && [near $x1 $sx1]}]]
+            return [list "stacked $bank_gap um above u_src0_even" [expr {[near [expr {$y1 - $sy2}] $bank_gap] && [near $x1 $sx1]}]]
         }
         cluster_view1_south {
             return [list \
@@ -121,7 +121,7 @@ proc side_rules {wrapper side} {
         }
         cluster_view1_north {
             lassign [dict get $boxes u_src1_even] sx1 sy1 sx2 sy2
-            return [list "stacked on u_src1_even" [expr {[near $y1 $sy2] && [near $x1 $sx1]}]]
+            return [list "stacked $bank_gap um above u_src1_even" [expr {[near [expr {$y1 - $sy2}] $bank_gap] && [near $x1 $sx1]}]]
         }
         west_half_northeast {
             return [list \
