@@ -299,18 +299,27 @@ set lockup_count 0
 set chain 0
 foreach members $chains {
 
-    # Chain input, behind the port buffer where there is one
+    # Chain input through a buffer beside the port, since the RTL leaves
+    # scan_in unread and the port buffering skipped it
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $port connect $previous
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $port connect $port_net
     }
-    foreach iterm [$previous getITerms] {
+    set previous ""
+    foreach iterm [$port_net getITerms] {
         if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
             set previous [[[$iterm getInst] findITerm Y] getNet]
             break
         }
+    }
+    if {$previous eq ""} {
+        set buffer [odb::dbInst_create $block $buffer_master_object "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect $port_net
+        set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm Y] connect $previous
+        place_near $buffer {*}[inside_core {*}[pin_location $port]]
     }
 
     set lines {}

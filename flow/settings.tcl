@@ -61,7 +61,10 @@ set strap_offset        2.0
 set cross_width         0.4
 set cross_pitch         2.16
 set cross_spacing       0.41
-set cross_offset        0.27
+# The first M8 strap sits on the fourth rail. From the second, a strap fell
+# on the top core edge, where pdngen clipped it and its V8 array merged with
+# the top rail's stack (V8.W.1 and M8.L.1).
+set cross_offset        0.81
 
 # ------------------------------------------------------------------
 # Placement
@@ -104,7 +107,7 @@ set lockup_master       DLLx1_ASAP7_75t_L
 set scan_buffer_master  BUFx2_ASAP7_75t_L
 set scan_band_height    5.0
 set scan_balance_margin 0.05
-set sync_first_stage    {*.stage1_reg*}
+set sync_first_stage    {*_sync.stage1*}
 
 # ------------------------------------------------------------------
 # Clock tree
