@@ -47,6 +47,44 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------
+# Buffers pushed off their sinks
+# ------------------------------------------------------------------
+
+# A branch point that falls on a bank or u_ref is legalized beside the
+# macro, in run 7 up to 57 um from the cells it drives, and the leaf behind
+# u_ref then broke the clock slew limit at TT. Such buffers move to the
+# centroid of their loads, leaves first, and are legalized again.
+set clock_buffer_reach [expr {10.0 * [$block getDefUnits]}]
+set moved {}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        if {$loads == 0} continue
+        set box [$inst getBBox]
+        set x [expr {$sum_x / $loads - ([$box xMax] - [$box xMin]) / 2}]
+        set y [expr {$sum_y / $loads - ([$box yMax] - [$box yMin]) / 2}]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) > $clock_buffer_reach} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend moved [$inst getName]
+        }
+    }
+}
+detailed_placement
+puts "cts: [llength [lsort -unique $moved]] clock buffers moved to their loads"
+
+# ------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
 
