@@ -12,7 +12,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
 KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: scan cts route finish spef views gds handoff \
+.PHONY: images scan cts route eco finish spef views gds handoff \
         check-shift check-xprop check-slvt check-refill checks check-selftest
 
 # ------------------------------------------------------------------
@@ -57,10 +57,33 @@ $(BUILD)/routed.odb: $(BUILD)/stamps/route.sha256
 route: $(BUILD)/routed.odb
 
 # ------------------------------------------------------------------
+# Routed-database ECO
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/eco_extract.sha256: $(BUILD)/routed.odb flow/extract.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/eco/routed_%.spef: $(BUILD)/stamps/eco_extract.sha256
+	mkdir -p $(@D)
+	$(BACKEND_ENV) CORNER=$* EXTRACT_DB=$(BUILD)/routed.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl \
+	    > $(BUILD)/eco/extract_$*.log 2>&1 || { tail -20 $(BUILD)/eco/extract_$*.log; exit 1; }
+
+$(BUILD)/stamps/eco.sha256: $(BUILD)/routed.odb $(foreach corner,$(CORNERS),$(BUILD)/eco/routed_$(corner).spef) \
+        flow/eco.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha256
+	$(BACKEND_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco.log; exit 1; }
+	cat $(BUILD)/reports/eco_summary.rpt
+
+eco: $(BUILD)/eco.odb
+
+# ------------------------------------------------------------------
 # Final database, netlist and abstract
 # ------------------------------------------------------------------
 
-$(BUILD)/stamps/finish.sha256: $(BUILD)/routed.odb flow/finish.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(BUILD)/stamps/finish.sha256: $(BUILD)/eco.odb flow/finish.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(FINAL)/nacrite.odb $(FINAL)/nacrite.def $(FINAL)/nacrite.v $(FINAL)/nacrite.lef &: $(BUILD)/stamps/finish.sha256
@@ -89,7 +112,7 @@ $(FINAL)/nacrite_%.lib: $(BUILD)/stamps/views_%.sha256
 	    || { tail -20 $(BUILD)/views_$*.log; exit 1; }
 
 # Pattern-rule files are kept, or make would delete them as intermediates
-.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/stamps/views_$(corner).sha256 \
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/stamps/views_$(corner).sha256 $(BUILD)/eco/routed_$(corner).spef \
                 $(FINAL)/nacrite_$(corner).spef $(FINAL)/nacrite_$(corner).lib)
 
 spef:  $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef)
@@ -181,3 +204,15 @@ check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELF
 	    cat $(SELFTEST)/refill.log; exit 1; fi
 	grep "^refill_bound: FAIL" $(SELFTEST)/refill.log
 	@echo "check-selftest: PASS, every check rejected its bad input"
+
+# ------------------------------------------------------------------
+# Pictures for the run record
+# ------------------------------------------------------------------
+
+# The drop picture reads the voltages of the last whole sign-off run
+images: $(FINAL)/nacrite.odb $(BUILD)/cts.odb
+	for image in routed congestion; do \
+	    $(BACKEND_ENV) IMAGE=$(BUILD)/images/$$image.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl \
+	        > $(BUILD)/images_$$image.log 2>&1 || { tail -20 $(BUILD)/images_$$image.log; exit 1; }; \
+	done
+	python3 scripts/ir_map.py --ir $(BUILD)/signoff/nacrite/ir --out $(BUILD)/images/ir_drop.png

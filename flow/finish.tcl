@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $backend_threads
 
-read_stage $build_dir/routed.odb
+read_stage $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints func
 
