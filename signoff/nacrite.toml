@@ -45,6 +45,18 @@ stage  = "layout"
 reason = "scan flops replace plain flops at the floorplan and the chains are stitched after placement"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_burst", "ahb_prot", "ahb_trans[0]",
+          "task_tdata[51]", "task_tdata[52]", "task_tdata[53]", "task_tdata[54]", "task_tdata[55]",
+          "task_tdata[56]", "task_tdata[57]", "task_tdata[58]", "task_tdata[59]", "task_tdata[60]",
+          "task_tdata[61]", "task_tdata[62]", "task_tdata[63]"]
+reason = "HBURST and HPROT are ignored, HTRANS[1] alone marks an active transfer, and task bits 63 to 51 are reserved (interface sections 3 and 6)"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
