@@ -222,20 +222,20 @@ have 1.25 ns of the 2.5 ns fabric period.
 7.1 Outline
 -----------
 
-The core is sized from the first synthesis at 52% utilization (standard
-cells and macros over the core area) and a width of 1.4 times its height.
-The first full synthesis gave the figures below, and ``flow/floorplan.tcl``
-derives the outline from them on every run.
+The core was sized from the full synthesis at 52% utilization (standard
+cells and macros over the core area) and a width of 1.4 times its height,
+snapped to whole rows and sites. The outline is frozen with the RTL at the
+figures below, which ``flow/settings.tcl`` holds (``core_size``).
 
 =========================  ==============
 Item                       Value
 =========================  ==============
-Standard-cell area         6,714 um2
+Standard-cell area         6,824 um2
 Macro area                 3,862 um2
-Core area at 52%           20,339 um2
-Core (width x height)      168.6 x 120.4 um
+Core (width x height)      169.722 x 121.230 um
+Utilization at floorplan   51.9%
 Core margin                2.16 um
-Die (width x height)       172.9 x 124.7 um
+Die (width x height)       174.042 x 125.550 um
 =========================  ==============
 
 7.2 Regions
@@ -245,7 +245,9 @@ The four source banks form a cluster in the east half, flush with the south
 and east core edges. View 0's two banks are stacked on the west side of a
 40 um channel with their pins facing east (mirrored, MY), and view 1's two
 banks are stacked on the east side with their pins facing west (R0). The
-channel holds the window register file, the tap fetch and the interpolator,
+two banks of a view stand 0.144 um apart, because an upper bank's lowest pin
+lies 48 nm above its edge and wide M4 needs 72 nm to the obstruction of the
+bank below. The channel holds the window register file, the tap fetch and the interpolator,
 at no more than 55% utilization, with room for the hold buffers that the
 banks' inputs need. The fill writer, the variance accumulator and the cost
 buffer sit in the strip between the cluster and the north edge, under their
