@@ -17,6 +17,12 @@ file mkdir $report_dir
 # Electrical repair
 # ------------------------------------------------------------------
 
+# Synthesis ties every constant-0 input to one TIELO cell, 242 loads across
+# the die whose slew reached 458 ps after routing, and repair leaves tie nets
+# alone. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 # Electrical repair runs with scan_en and test_mode free, so that it builds
 # the scan enable tree, which case analysis would hide as a constant net.
 estimate_parasitics -placement
