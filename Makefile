@@ -179,8 +179,11 @@ ci: function ci-place early check-floorplan-negative check-refill
 check-final: $(BUILD)/final/nacrite.odb
 	$(FLOW_ENV) CHECK_DB=$< CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
 
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: handoff checks check-floorplan check-final
-	$(SIGNOFF) --out $(BUILD)/signoff/nacrite
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nacrite
 
 # Worst paths of the carry-save, normalize, tap-read and hold-enable stages
 stage-report: $(BUILD)/placed.odb

@@ -64,6 +64,29 @@ where both valid and ready are 1. ``task_tready``, ``fill_tready``,
 ``cost_tvalid`` and ``ahb_readyout`` are driven straight from flops.
 ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
+1.1 Pin Order
+-------------
+
+The north edge abuts the depth processor's stream switch, and every other
+port is on the west edge. The pins lie in the order of the table below,
+west to east on the north edge and south to north on the west edge, with
+each bus from bit 0 up. The order and the block outline (174.042 x 125.550
+um) are frozen with the RTL, and ``constraints/pin_order.txt`` holds the
+same order for the flow.
+
+=====  =====  ==================================================================
+Edge   Layer  Pins in order
+=====  =====  ==================================================================
+north  M5     ``task_tvalid``, ``task_tready``, ``task_tdata``
+north  M5     ``fill_tvalid``, ``fill_tready``, ``fill_tlast``, ``fill_tdest``, ``fill_tdata``
+north  M5     ``cost_tvalid``, ``cost_tready``, ``cost_tlast``, ``cost_tdata``
+west   M4     ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+west   M4     ``rst_n``, ``clk``
+west   M4     ``hclk``, ``hresetn``, ``ahb_sel``, ``ahb_trans``, ``ahb_write``, ``ahb_size``,
+              ``ahb_burst``, ``ahb_prot``, ``ahb_ready``, ``ahb_addr``, ``ahb_wdata``,
+              ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
+=====  =====  ==================================================================
+
 2 Function
 ==========
 

@@ -41,13 +41,14 @@ set start [cell_state]
 # Timing repair
 # ------------------------------------------------------------------
 
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 
 # Slews on the extracted wires, which run over the placement estimate on
 # long prefix-adder generate nets
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 4.0
+repair_timing -hold -hold_margin 1.0
 
 # Only new and resized cells move, so the rest keep their wires
 set locked {}
@@ -118,14 +119,49 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # Detailed route
 # ------------------------------------------------------------------
 
-detailed_route \
-    -droute_end_iter $route_iterations \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
+# On a routed block the router can stop with DRT-1231 on pins of untouched
+# nets next to a new cell. Those nets lose their wires too and the router
+# runs again.
+proc route_again {report_dir route_iterations} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set log $report_dir/eco_route_$attempt.log
+        log_begin $log
+        set failed [catch {
+            detailed_route \
+                -droute_end_iter $route_iterations \
+                -output_drc $report_dir/eco_drc.rpt \
+                -verbose 1
+        } message]
+        log_end
+        if {!$failed} {
+            return
+        }
+        set file [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {![llength $pins]} {
+            error "eco: detailed route failed: $message"
+        }
+        foreach {- pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: $pin had no access point, [$net getName] is routed again"
+        }
+    }
+    error "eco: detailed route still failing after $attempt attempts"
+}
 
-set report [open $report_dir/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $report]]
-close $report
+set markers 0
+if {[dict size $touched] > 0} {
+    route_again $report_dir $route_iterations
+    set report [open $report_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
 set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.rpt]
 
 set file [open $report_dir/eco_summary.rpt a]
