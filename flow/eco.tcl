@@ -44,11 +44,11 @@ set start [cell_state]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 
-# Slews on the extracted wires, which run over the placement estimate on
-# long prefix-adder generate nets
+# The parasitics are the ones sign-off extracts, so repair keeps no margin
+# and a block that already meets timing is left as routed
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 1.0
+repair_timing -hold -hold_margin 0.0
 
 # Only new and resized cells move, so the rest keep their wires
 set locked {}
