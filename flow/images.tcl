@@ -30,7 +30,7 @@ if {[string match *routed.png $image]} {
 if {[string match *congestion.png $image]} {
     read_stage $build_dir/cts.odb
     set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-    global_route -congestion_iterations 50 -allow_congestion
+    global_route -congestion_iterations 50 -allow_congestion -verbose
     save_image -width 900 \
         -display_option {Nets/Signal false} \
         -display_option {Nets/Clock false} \
