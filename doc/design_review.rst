@@ -42,12 +42,12 @@ R7     medium    A value taken at issue is used 16 or more cycles later,   ``u_r
                  replaced it                                               flight
 R8     medium    The cost buffer cannot hold the eleven vectors in flight  An almost-full buffer raises the same hold as a miss, so     ``backpressure``; cell count
                  when issue stops only at the sequencer                    the buffer covers only the unheld stages                     of ``cost_out`` at synthesis
-R9     high      The cycle budget assumed an 85 ps flop, while an LVT      Flops and datapath mapped LVT first, logic and wire          placed timing at SS in
-                 scan flop takes 111 ps and the OCV 65 ps more             budgeted at 733 ps, multiplies split carry-save and add      ``func``
-R10    medium    The bank channel was packed to 65 to 75%                  Variance accumulator moved to the north strip                per-region utilization after
-                                                                                                                                        global placement
-R11    medium    Port delays counted from the port registers' own mean     Port delays set with ``at_mean_arrival`` after the tree      ``signoff run --only timing``
-                 turn 375 ps into 345 ps                                                                                                (port budget and skew items)
+R9     high      The cycle budget assumed an 85 ps flop, while an LVT      Flops and datapath mapped LVT first, logic and wire          sign-off run 10, setup at SS
+                 scan flop takes 111 ps and the OCV 65 ps more             budgeted at 733 ps, multiplies split carry-save and add      in ``func``
+R10    medium    The bank channel was packed to 65 to 75%                  Variance accumulator moved to the north strip                run 10, channel utilization
+                                                                                                                                        and global route
+R11    medium    Port delays counted from the port registers' own mean     Port delays set with ``at_mean_arrival`` after the tree      sign-off run 10, sdc and
+                 turn 375 ps into 345 ps                                                                                                clocks items
 =====  ========  ========================================================  ===========================================================  ==============================
 
 2 Findings of the Second Plan Review
@@ -79,26 +79,28 @@ S6     high      ``rst_n`` gates the stream readies and valids             ``rst
 3 Status
 ========
 
-The table below gives the state of each row on commit f38349b, with the run
-that last showed it. Bench runs are those of ``signoff run --only
-lock,design,bench``, which passed all 12.
+The table below gives the state of each row after run 10, the whole sign-off
+run that passed on the frozen RTL (``runs/signoff_10.rst``), with the run
+that showed it. Bench runs are the 12 runs of that sign-off run's bench
+check, which all passed.
 
 =====  ============================================================================
 ID     Status
 =====  ============================================================================
 R1     passed in ``commit``, ``core_reset`` and ``fabric_reset``
-R2     passed in ``window`` and ``core_reset``; gate simulation from random starts
-       not yet run
+R2     passed in ``window`` and ``core_reset``, and in gate simulation of the
+       synthesized and final netlists from three random starts and all ones
+       (run 10, 24 of 24)
 R3     passed in ``fabric_reset`` and ``core_reset``
 R4     passed in ``window``; refill bound 5 cycles (``scripts/refill_bound.py``)
 R5     passed in ``order``
 R6     passed in ``window`` and ``backpressure``
 R7     passed in ``edges`` (case ``refpix``) and ``commit``
 R8     passed in ``backpressure``; ``cost_out`` 1,784 cells at synthesis
-R9     met at placement in run 6 (``runs/place_6.rst``), worst slack +2.2 ps
-R10    met at placement in run 6, channel at 46.2%, global route without overflow
-R11    ``signoff run --early`` passes the sdc items; the port budget and port
-       skew items need the routed run, which is open
+R9     met in sign-off run 10 with extracted parasitics, setup +15.7 ps at SS
+R10    met in run 10, channel at 46.5%, global route without overflow
+R11    met in sign-off run 10, port budgets passed and ``port_skew_ns`` is
+       28.0 ps against 47 ps
 S1     passed in ``order``
 S2     passed in ``ahb`` and ``commit``
 S3     passed in ``commit``
