@@ -30,11 +30,14 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 8    5be4a2e     f8ef314      routing, stopped             n/a                    n/a       n/a          n/a       n/a         n/a           signoff_9.rst
 9    5be4a2e     36a7d45      whole sign-off, FAIL         not kept; +1.0; +17.7  0; 0; 0   +10.0; +0.2  0         0; 0 rules  52,945        signoff_9.rst
 10   5be4a2e     14cbb9a      whole sign-off, PASS         +0.5; +0.4; +15.7      0; 0; 0   +10.0; +0.7  0         0; 0 rules  53,195        signoff_10.rst
+11   5be4a2e     14cbb9a+     ECO trial, stopped           n/a                    n/a       n/a          n/a       n/a         53,198        signoff_10.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
 next one, while the warp and variance stages were being restructured. Run 5
 was made on a copy of run 4's placed database, and its detailed routing was stopped at 80% of the first pass with 26,943 violations.
+Run 11 used run 10's routed database and a scratch copy of ``flow/eco.tcl``
+with a 5 ps hold margin.
 
 RTL Freeze
 ==========

@@ -109,3 +109,19 @@ by ``scripts/ir_map.py`` from this run's ``ir/VDD.voltage.csv`` and
   in ``shift`` is taken on its reason and not verified.
 - One mutant survives (bit 26 of Booth digit 8 in the projection trees),
   which no input in range reaches.
+
+6 Hold-margin Trial (Run 11)
+============================
+
+Run 11 ran the ECO stage on run 10's routed database with a 5 ps hold
+margin in a scratch copy of ``flow/eco.tcl``, to leave the parent some
+hold margin. Repair found 4 endpoints under 5 ps and added 3 hold buffers,
+and the detailed route that followed reached 323 and 316 violations in its
+first two iterations and then stopped with DRT-1231 on
+``u_var.view0_q[52]_reg/SI``, a pin of a net it had not touched. The
+stage's retry, which reads the router's log after such a stop, found an
+empty log (``log_begin`` captured none of the router's messages), so it
+stopped with ``eco: detailed route failed: DRT-1231``. The ECO stage can
+therefore not yet add cells to a routed database of this block, and run 10
+stands as routed, with no ECO change.
+

@@ -69,6 +69,10 @@ Open and weak points:
   hold inside a block a few picoseconds worse than the block alone, so the
   parent must time the block flat, or the block needs a hold margin and
   another run.
+- The ECO stage cannot yet add cells to the routed block. A trial with a
+  5 ps hold margin (run 11) added 3 hold buffers, and detailed routing then
+  stopped with DRT-1231 on a pin of an untouched net. The stage's retry
+  reads the router's log, which `log_begin` left empty, so it stopped too.
 - The DRC deck ran on 47 of the die's 234 windows, as `signoff` samples a
   die of this size. The macros have no layout, so DRC and LVS see only their
   LEF pins.
