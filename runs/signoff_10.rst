@@ -27,6 +27,13 @@ of least slack cut from ``timing/func/SS/setup.rpt`` and
 .. image:: signoff_10/routed.png
    :width: 600
 
+A repeat from a clean clone of commit 20eb28d (``make signoff
+BACKEND_THREADS=8 SIGNOFF_JOBS=8``, 66 minutes from synthesis to the end of
+the sign-off run) gave the same figures and SIGNOFF PASS, with the record
+check passing against ``runs/signoff.csv``. The clone lay outside the
+project's usual folder, so its lock check had no locked copy to compare
+and read N/A.
+
 1 Stages
 ========
 

@@ -19,7 +19,8 @@ The figures below come from run 10 (`runs/signoff_10.rst`): RTL commit
 5be4a2e and flow commit 14cbb9a, put through `make signoff
 SIGNOFF_FLAGS=--record`, whose whole sign-off run gave SIGNOFF PASS with 28
 checks passed and the others not applicable. `runs/signoff.csv` holds that
-run's recorded figures.
+run's recorded figures. `make signoff` from a clean clone of commit 20eb28d
+repeated the same figures and SIGNOFF PASS in 66 minutes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
