@@ -32,19 +32,112 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
-# Tree
+# Tree helpers
 # ------------------------------------------------------------------
 
-# Dummy loads are left out because the builder picks an SLVT inverter for
-# them and then finds no layout for it (CTS-0118)
+# Clock pins behind a net, through the tree's buffers
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend sinks {*}[tree_sinks $next]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc late_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [late_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc pin_distance {iterm x y} {
+    set box [[$iterm getInst] getBBox]
+    return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# Clock port that a net reaches through buffers alone, or nothing behind a gate
+proc buffered_root {net} {
+    global root_of
+    if {[info exists root_of($net)]} {
+        return $root_of($net)
+    }
+    set root ""
+    foreach bterm [$net getBTerms] {
+        set root [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {$root ne "" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set root [buffered_root [[$inst findITerm A] getNet]]
+        }
+    }
+    set root_of($net) $root
+    return $root
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -dont_use_dummy_load]
+
+# ------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------
+
+# The gates come off the root net, so that the builder makes one register
+# tree with the gated trees beside it. Left to itself, it puts the gates on
+# a macro tree of their own that splits from the register tree at the port,
+# and gated registers then share no clock path with the rest. The builder
+# runs once a session, so every net is listed in one call.
 repair_clock_inverters
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -sink_clustering_enable \
-    -dont_use_dummy_load \
-    -repair_clock_nets
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+set root_net [$block findNet clk]
+foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+}
+clock_tree_synthesis {*}$cts_options -repair_clock_nets -clk_nets [join [concat clk hclk $gated_nets]]
+
+# ------------------------------------------------------------------
+# Gated insertion delays
+# ------------------------------------------------------------------
+
+foreach gate $gates {
+    [$gate findITerm CLK] connect $root_net
+}
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set sinks [tree_sinks [$output getNet]]
+    set gate_sinks([$gate getName]) $sinks
+    set subtree([$gate getName]) [expr {[mean_arrival $sinks] - [late_arrival $output]}]
+    [$gate findITerm CLK] disconnect
+}
 
 # ------------------------------------------------------------------
 # Buffers pushed off their sinks
@@ -85,33 +178,248 @@ detailed_placement
 puts "cts: [llength [lsort -unique $moved]] clock buffers moved to their loads"
 
 # ------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Register trunk delay
 # ------------------------------------------------------------------
 
-# Clock port that a net reaches through buffers alone, or nothing behind a gate
-proc buffered_root {net} {
-    global root_of
-    if {[info exists root_of($net)]} {
-        return $root_of($net)
+# The deepest gated trees need their gate clocked about 160 ps before the
+# ungated registers, more than the root buffer's output gives. Delay
+# buffers under the root, ahead of every register branch, leave the root
+# net as the earliest tap.
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root_buffer [$iterm getInst]
     }
-    set root ""
-    foreach bterm [$net getBTerms] {
-        set root [$bterm getName]
-    }
-    foreach iterm [$net getITerms] {
-        if {$root ne "" || ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set root [buffered_root [[$inst findITerm A] getNet]]
+}
+set trunk_net [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] x y
+for {set index 0} {$index < $clock_trunk_delays} {incr index} {
+    set loads {}
+    foreach iterm [$trunk_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
         }
     }
-    set root_of($net) $root
-    return $root
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_trunk_$index]
+    set net [odb::dbNet_create $block clknet_trunk_$index]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set trunk_net $net
+}
+detailed_placement
+
+# ------------------------------------------------------------------
+# Clock gates tapped from the register tree
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+set ungated_sinks [tree_sinks $root_net]
+set ungated_mean [mean_arrival $ungated_sinks]
+
+# Candidate taps: every buffer output of the clk register tree. The port
+# net is never one, because a gate's wire there slows the whole tree.
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {[buffered_root $net] ne "clk"} continue
+    lappend taps [list [late_arrival $output] $net]
+}
+set taps [lsort -real -index 0 $taps]
+
+# Nearest pin of a net to a point, as {distance x y}
+proc nearest_pin {net x y} {
+    set best {1e12 0 0}
+    foreach iterm [$net getITerms] {
+        lassign [centre [[$iterm getInst] getBBox]] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < [lindex $best 0]} {
+            set best [list $distance $pin_x $pin_y]
+        }
+    }
+    return $best
 }
 
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Buffer of the given master between a net and one pin, placed at a point
+proc insert_clock_buffer {master name source pin x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
+
+# Each gate gets a tap buffer at the tree pin nearest to it, so that the
+# trunk sees one small input rather than the wire to the gate. The tap is
+# the latest net in reach whose estimated arrival at the gate leaves its
+# registers no later than the ungated ones; where every net in reach is too
+# late, the earliest serves.
+set tap_reach [expr {$clock_tap_reach * [$block getDefUnits]}]
+set dbu_um [expr {1.0 / [$block getDefUnits]}]
+foreach gate $gates {
+    set name [$gate getName]
+    set target [expr {$ungated_mean - $subtree($name) - $clock_gate_delay}]
+    lassign [centre [$gate getBBox]] x y
+    set best ""
+    set earliest ""
+    foreach tap $taps {
+        lassign $tap arrival net
+        lassign [nearest_pin $net $x $y] distance pin_x pin_y
+        if {$distance > $tap_reach} continue
+        set estimate [expr {$arrival + $clock_tap_delay + $distance * $dbu_um * $clock_wire_delay}]
+        set choice [list $estimate $net $pin_x $pin_y]
+        if {$earliest eq ""} {
+            set earliest $choice
+        }
+        if {$estimate <= $target + $clock_trim_tolerance} {
+            set best $choice
+        }
+    }
+    if {$best eq ""} {
+        set best $earliest
+    }
+    if {$best eq ""} {
+        error "cts: no clock tap within reach of $name"
+    }
+    lassign $best estimate net pin_x pin_y
+    set tap_buffer($name) [insert_clock_buffer $clock_tap_buffer clktap_[llength [array names tap_buffer]] \
+        $net [$gate findITerm CLK] $pin_x $pin_y]
+    set trim_buffers($name) {}
+    puts [format "cts: %s subtree %.1f ps, target %.1f ps, tapped from %s, estimate %.1f ps" \
+        $name $subtree($name) $target [$net getName] $estimate]
+}
+detailed_placement
+
+# ------------------------------------------------------------------
+# Gate trim
+# ------------------------------------------------------------------
+
+# Coarse and fine rounds run again while a gate is still out, since every
+# change loads the trunk that the other gates share
+set trims 0
+set size_init 1
+for {set pass 0} {$pass < $clock_trim_passes} {incr pass} {
+    # Coarse rounds: a gate that arrives early gets a delay buffer, and one
+    # that arrives late loses its delay buffer or else has its tap moved one
+    # level up. A step moves a gate by 30 to 40 ps, so the coarse tolerance is
+    # wider than half of that, and a gate that turns back stays where it is.
+    foreach gate $gates {
+        set direction([$gate getName]) 0
+    }
+    for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+        estimate_parasitics -placement
+        set ungated_mean [mean_arrival $ungated_sinks]
+        set changed 0
+        foreach gate $gates {
+            set name [$gate getName]
+            set offset [expr {[mean_arrival $gate_sinks($name)] - $ungated_mean}]
+            set pin [$gate findITerm CLK]
+            set step [expr {$offset < -$clock_coarse_tolerance ? -1 : ($offset > $clock_coarse_tolerance ? 1 : 0)}]
+            if {$step == 0 || $step == -$direction($name)} {
+                set direction($name) 2
+                continue
+            }
+            set direction($name) $step
+            if {$step < 0} {
+                lassign [$gate getLocation] x y
+                lappend trim_buffers($name) [insert_clock_buffer $clock_delay_buffer clkdelay_$trims \
+                    [$pin getNet] $pin $x $y]
+                incr trims
+            } elseif {[llength $trim_buffers($name)] > 0} {
+                set buffer [lindex $trim_buffers($name) end]
+                set trim_buffers($name) [lrange $trim_buffers($name) 0 end-1]
+                set source [[$buffer findITerm A] getNet]
+                set net [[$buffer findITerm Y] getNet]
+                $pin disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                $pin connect $source
+            } else {
+                set input [$tap_buffer($name) findITerm A]
+                set driver [[$input getNet] getFirstOutput]
+                if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+                set upper [[[$driver getInst] findITerm A] getNet]
+                if {[buffered_root $upper] ne "clk" || [$upper getBTerms] ne ""} continue
+                lassign [centre [$gate getBBox]] x y
+                lassign [nearest_pin $upper $x $y] distance pin_x pin_y
+                $input disconnect
+                $input connect $upper
+                $tap_buffer($name) setLocation $pin_x $pin_y
+                $tap_buffer($name) setPlacementStatus PLACED
+            }
+            incr changed
+        }
+        if {$changed == 0} break
+        detailed_placement
+    }
+
+    # Fine rounds: the tap buffer is sized one step a round, weaker for an
+    # early gate and stronger for a late one, a few picoseconds a step
+    foreach gate $gates {
+        set direction([$gate getName]) 0
+        if {$size_init} {
+            set size([$gate getName]) [lsearch $clock_tap_sizes $clock_tap_buffer]
+        }
+    }
+    set size_init 0
+    for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+        estimate_parasitics -placement
+        set ungated_mean [mean_arrival $ungated_sinks]
+        set changed 0
+        foreach gate $gates {
+            set name [$gate getName]
+            set offset [expr {[mean_arrival $gate_sinks($name)] - $ungated_mean}]
+            set step [expr {$offset < -$clock_trim_tolerance ? -1 : ($offset > $clock_trim_tolerance ? 1 : 0)}]
+            set next [expr {$size($name) + $step}]
+            if {$step == 0 || $step == -$direction($name) || $next < 0 || $next >= [llength $clock_tap_sizes]} {
+                set direction($name) 2
+                continue
+            }
+            set direction($name) $step
+            set size($name) $next
+            $tap_buffer($name) swapMaster [[ord::get_db] findMaster [lindex $clock_tap_sizes $next]]
+            incr changed
+        }
+        if {$changed == 0} break
+        detailed_placement
+    }
+
+    estimate_parasitics -placement
+    set ungated_mean [mean_arrival $ungated_sinks]
+    set worst 0.0
+    foreach gate $gates {
+        set worst [expr {max($worst, abs([mean_arrival $gate_sinks([$gate getName])] - $ungated_mean))}]
+    }
+    puts [format "cts: trim pass %d, worst gate %.1f ps from the ungated mean" $pass $worst]
+    if {$worst <= $clock_trim_tolerance} break
+}
+estimate_parasitics -placement
+set ungated_mean [mean_arrival $ungated_sinks]
+foreach gate $gates {
+    set name [$gate getName]
+    puts [format "cts: %s from %s with %d delay buffers, %+.1f ps from the ungated mean" $name \
+        [[[$tap_buffer($name) findITerm A] getNet] getName] [llength $trim_buffers($name)] \
+        [expr {[mean_arrival $gate_sinks($name)] - $ungated_mean}]]
+}
+global_connect
+puts "cts: [llength $gates] tap buffers and [llength [concat {*}[lmap gate $gates {set trim_buffers([$gate getName])}]]] delay buffers ahead of clock gates"
+
+# ------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------
 
 set leaves {}
 foreach inst [$block getInsts] {
@@ -138,10 +446,15 @@ foreach macro $macros {
     if {$best eq ""} {
         error "cts: no register leaf for [$macro getName]"
     }
-    $pin connect $best
-    puts [format "cts: %s clocked from %s, %.1f um away" [$macro getName] [$best getName] \
+    # A leaf buffer of its own, fed from the nearest leaf's parent net, keeps
+    # the macro's pin and wire off a register leaf
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    insert_clock_buffer $clock_root_buffer clkmacro_[$macro getName] $parent $pin $x $y
+    puts [format "cts: %s clocked from %s, %.1f um away" [$macro getName] [$parent getName] \
         [expr {double($best_distance) / [$block getDefUnits]}]]
 }
+detailed_placement
+global_connect
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.rpt

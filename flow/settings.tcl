@@ -116,8 +116,22 @@ set sync_first_stage    {*_sync.stage1*}
 set clock_buffers       {BUFx12_ASAP7_75t_L}
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_wire_layer    M5
+set clock_gate_pattern  ICG*
+set clock_tap_buffer    BUFx4_ASAP7_75t_L
+set clock_delay_buffer  BUFx4_ASAP7_75t_L
+set clock_tap_reach     60.0
+set clock_tap_delay     25.0
+set clock_gate_delay    25.0
+set clock_wire_delay    0.3
+set clock_trunk_delays  1
+set clock_trim_rounds   8
+set clock_trim_passes   3
+set clock_coarse_tolerance 20.0
+set clock_trim_tolerance 8.0
+set clock_tap_sizes     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_setup_margin    0.0
-set cts_hold_margin     10.0
+set cts_hold_margin     15.0
 
 # ------------------------------------------------------------------
 # Routing
@@ -126,6 +140,15 @@ set cts_hold_margin     10.0
 set route_adjustment    0.25
 set route_iterations    64
 set antenna_iterations  5
+
+# ------------------------------------------------------------------
+# Routed-database ECO
+# ------------------------------------------------------------------
+
+set eco_change_list     flow/eco_changes.txt
+set eco_setup_margin    0.0
+set eco_hold_margin     7.0
+set eco_route_attempts  4
 
 # ------------------------------------------------------------------
 # Finishing
