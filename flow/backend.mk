@@ -69,7 +69,7 @@ $(BUILD)/eco/routed_%.spef: $(BUILD)/stamps/eco_extract.sha256
 	    > $(BUILD)/eco/extract_$*.log 2>&1 || { tail -20 $(BUILD)/eco/extract_$*.log; exit 1; }
 
 $(BUILD)/stamps/eco.sha256: $(BUILD)/routed.odb $(foreach corner,$(CORNERS),$(BUILD)/eco/routed_$(corner).spef) \
-        flow/eco.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+        flow/eco.tcl flow/eco_changes.txt $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha256
