@@ -54,7 +54,7 @@ Port               Dir    Width  Clock   Function
 ``ahb_rdata``      out    32     hclk    HRDATA
 ``ahb_resp``       out    1      hclk    HRESP, 1 is ERROR
 ``scan_en``        in     1              scan shift enable
-``test_mode``      in     1              test mode, bypasses the reset synchronizers
+``test_mode``      in     1              test mode, bypasses the reset synchronizer
 ``scan_in``        in     16             scan chain inputs
 ``scan_out``       out    16             scan chain outputs
 =================  =====  =====  ======  ==============================================

@@ -46,8 +46,8 @@ Total                          4,608,000    15
 Issue at two cycles a vector takes 9.22 M cycles (26% of the frame). The
 sustained requirement, with window refills and tile fills included, is at
 most 35.56 M / 4.608 M = 7.72 core cycles per vector. A 16 x 16 tile takes
-832 fill beats (section 5), so fills cost 0.07 to 0.41 cycles a vector from
-stage 3 to stage 1.
+832 fill beats (section 5), so fills cost 0.07 cycles a vector at stage 1
+and 0.41 at stage 3.
 
 The window refill rate depends on how far the warped point moves between
 hypotheses. The throughput is specified for a step of at most 1/4 pixel per
@@ -60,9 +60,9 @@ take about 10 cycles a vector, which the block does not support.
 ============
 
 The ports, stream formats and registers are given in the interface
-datasheet, section 1 to 6. The stream ports land on the north edge in the
-order of ``flow/pin_order.tcl``, and AHB-Lite, clocks, resets and scan land on
-the west edge. The east and south edges carry no pins.
+datasheet, sections 1 to 6. The stream ports land on the north edge in the
+order of ``constraints/pin_order.txt``, and AHB-Lite, clocks, resets and scan
+land on the west edge. The east and south edges carry no pins.
 
 3 Clocks, Resets and Modes
 ==========================
@@ -79,7 +79,9 @@ shift  10 ns     10 ns     ``scan_en`` 1, ``test_mode`` 1  75, 8 ps on both
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 on cells and nets and a further 10% on the SRAMs, whose views are typical
 only. Port delays are 375 ps on the task, fill and cost streams and 1.25 ns
-on AHB-Lite. They count from the mean clock arrival over all registers of the
+on AHB-Lite. The resets and the test and scan ports have 375 ps, counted
+from ``hclk`` for ``hresetn`` and chains 14 and 15 and from ``clk`` for the
+rest. Port delays count from the mean clock arrival over all registers of the
 clock (``at_mean_arrival`` after the tree). A port register may sit up to
 47 ps (5% of the period) from that mean, so a stream input has about 418 ps
 inside the block and a stream output about 334 ps after clock-to-output. In
@@ -269,36 +271,39 @@ The north edge carries 331 pins and the west edge 131.
 8 Power Grid
 ============
 
-Signals use M1 to M7 and power uses M8 and M9. The standard-cell rails are M1
-with M2 followpins, joined by via stacks to M9 straps running north-south,
-and M8 straps run east-west between the M9 straps. The macros' M4 supply
-stripes are joined by via stacks from the M9 straps that cross them. The
-block is fed from its M9 straps at the parent's bump points, modelled as one
-feed point per rail every 50 um.
+Signals are routed on M2 to M7, clocks on M4 to M7, and the supply straps use
+M8 and M9. The standard-cell rails are M1 with M2 followpins, joined by via
+stacks to M9 straps running north-south, and M8 straps run east-west between
+the M9 straps. The macros' M4 supply stripes are joined by via stacks from
+the M9 straps that cross them. The block is fed from its M9 straps at the
+parent's bump points, modelled as one feed point per rail every 50 um, 12 a
+rail (``signoff/nacrite.toml``, ``[power]``).
 
 Static drop must stay within 3% of the supply on each rail (21 mV at 0.7 V).
-The grid is sized for 60 mW, which is 86 mA at 0.7 V, so each of the about
-12 feed points of a rail carries about 12 mA. With 1.6 um M9 straps every
-5.4 um per net and M8 straps every 2.16 um per net, the strap mesh acts as a
-sheet of about 1.7 ohm/sq, and a feed point spreading into it drops
+The grid is sized for 60 mW, which is 86 mA at 0.7 V. The estimate below
+takes 12 mA a feed point, more than the 7.2 mA that each of the 12 feed
+points of a rail carries on average. With 1.6 um M9 straps every 5.4 um per
+net and M8 straps every 2.16 um per net, the strap mesh acts as a sheet of
+about 1.7 ohm/sq, and a feed point spreading into it drops
 12 mA x 1.7 / 2 pi x ln(50 um / 1 um), about 13 mV. The M1 and M2 rails and
 the via stacks add about 1 mV, so a rail is near 2.0% before the macros'
 share. The sign-off's drop analysis on the routed block gives the figure that
-counts.
+counts (integration notes, section 4.3).
 
 9 Test and Clock Gating
 =======================
 
-All flops except the reset synchronizer's two are scan flops (SDFHx1), in 16
-chains stitched by placement. Chains stay within one clock domain where the
-flop counts allow, and take a lockup latch (DLLx1) where they cross. No chain
+All flops except the reset synchronizer's two are scan flops, mapped as
+SDFHx1 and resized by timing repair where a path needs it, in 16 chains
+stitched by placement. Chains stay within one clock domain where the flop
+counts allow, and take a lockup latch (DLLx1) where they cross. No chain
 ends on a synchronizer's first stage. In shift mode both clocks run at
 100 MHz from their pins. Clock gates are kit ICG cells behind the
 ``clock_gate`` wrapper, with their test enable on ``scan_en``. Every pipeline
 stage of the warp, interpolator and variance has its own gate, which is also
 how the issue path holds on a miss. SLVT cells may be at most 35% of the
-cells, so synthesis maps to LVT and RVT and SLVT is used only by timing
-repair.
+cells, so synthesis maps to LVT alone, and RVT and SLVT cells come only from
+timing repair.
 
 10 Sign-off Configuration
 =========================
