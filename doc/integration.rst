@@ -6,68 +6,423 @@
 Nacrite-WVU Integration Notes
 ================================
 
-1 Hand-off
-==========
+Nacrite-WVU (``nacrite``) is delivered to chip integration as one flat hard
+macro on ASAP7 of 174.042 x 125.550 um, with its six fakeram SRAM macros, its
+clock trees and its power grid inside. It runs on the core clock ``clk``
+(937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
+each other. The function, ports and registers are given in the interface
+datasheet and the design in the block specification. Every figure measured on
+a layout names its run. Run 10 is the signed-off run (``runs/signoff_10.rst``),
+and a value given as "see runs/release_1.0.rst" is measured on the release
+layout and recorded there.
 
-The block is delivered as one flat hard macro, ``nacrite``, with the views
-below. ``make handoff`` writes them to ``build/final/``.
+1 Views
+=======
 
-=====================  ===================================================
-View                   File
-=====================  ===================================================
-Layout                 ``nacrite.gds``
-Abstract               ``nacrite.lef``
-Timing (SS, FF)        ``nacrite_slow.lib``, ``nacrite_fast.lib``
-Netlist                ``nacrite.v``
-Parasitics (SS, FF)    ``nacrite_slow.spef``, ``nacrite_fast.spef``
-Constraints            ``nacrite_func.sdc`` and ``constraints/*.sdc``
-=====================  ===================================================
+1.1 Files
+---------
 
-Each Liberty view is written in a session with one corner loaded, from an SDC
-without the clock port's driving cell, so that the fast view keeps the fast
-clock-to-output and hold at the parent stays visible.
+The text views are committed in ``views/`` and are listed below.
 
-2 Placement at the Parent
-=========================
+============================  ==========================================================================
+File                          Contents
+============================  ==========================================================================
+``views/nacrite.lef``         LEF abstract with the outline, signal pins, M9 supply pins and obstructions
+``views/nacrite_ss.lib``      Liberty timing model at SS (0.63 V, 100 C)
+``views/nacrite_ff.lib``      Liberty timing model at FF (0.77 V, 0 C)
+``views/nacrite_tt.lib``      Liberty timing model at TT (0.70 V, 25 C)
+``views/nacrite_func.sdc``    stand-alone constraints of the functional mode
+``views/nacrite_shift.sdc``   stand-alone constraints of scan shift
+``views/nacrite_chains.txt``  scan chains with their ports, clock, length, flop order and inversions,
+                              and the shift protocol
+============================  ==========================================================================
+
+The layout views are not committed. ``make handoff`` builds them from the
+final database in ``build/final/``, as listed below.
+
+==========================  ================================================================
+File                        Contents
+==========================  ================================================================
+``nacrite.gds``             layout, with the fakeram macros as empty cells because the kit
+                            ships no layout for them
+``nacrite.def``             placed and routed design with the supply nets
+``nacrite.v``               final netlist with the scan chains stitched
+``nacrite_slow.spef``       parasitics for SS
+``nacrite_fast.spef``       parasitics for FF
+``nacrite_typical.spef``    parasitics for TT
+==========================  ================================================================
+
+1.2 Reading the Views
+---------------------
+
+The LEF abstract is read after the kit's technology and standard-cell LEF.
+It describes a ``CLASS BLOCK`` macro whose pins and obstructions are given in
+section 2.
+
+Each Liberty view was written in a session with one corner loaded, from a
+copy of the SDC without ``set_driving_cell``. With several corners loaded,
+the fast view takes the slow clock-to-output and hides hold at the parent,
+and a driving cell on an input is counted into every arc of that input, the
+clock pins' included. The parent therefore times its own drivers into the
+pin capacitances of the view. Setup is timed with ``nacrite_ss.lib``, hold
+with ``nacrite_ff.lib`` and ``nacrite_ss.lib`` as in the block's sign-off,
+and ``nacrite_tt.lib`` serves typical timing. Each clock pin carries its
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+which a parent's clock tree builder can take as the insertion delay of the
+pin (section 3.1). Paths through the SRAM macros rest on the kit's
+typical-only macro views, so they are estimates at SS and FF.
+
+``views/nacrite_func.sdc`` and ``views/nacrite_shift.sdc`` hold the
+constraints that the block was signed off with, written from the final
+database with every port delay resolved to a number, so they read in any
+timing session without the sign-off tool's SDC procedures. They are the
+reference for the port budgets of section 3.2 and for flat timing of the block
+at the parent. Their sources are ``constraints/nacrite_func.sdc`` and
+``constraints/nacrite_shift.sdc``, which both read
+``constraints/nacrite_common.sdc``.
+
+For flat timing the parent reads ``nacrite.v`` in place of the Liberty view
+and annotates the instance with ``read_spef -path`` and the SPEF of the
+corner. The kit has one set of extraction rules, so the three SPEF files are
+extracted with the same rules.
+
+2 Placement and Routing
+=======================
+
+2.1 Pins
+--------
 
 The north edge abuts the depth processor's stream switch. Its pins follow
-``constraints/pin_order.txt`` on M5 and are frozen with the outline at RTL
-freeze. AHB-Lite, the clocks, the resets and the scan ports are on the west
-edge on M4. The east and south edges carry no pins, and the parent may route
-over the block only on layers above M9.
+``constraints/pin_order.txt`` and are frozen with the outline. The east and
+south edges carry no pins. The pin groups lie as below in run 10's abstract,
+with x and y in um from the block's lower-left corner.
 
-3 Clocks and Resets
-===================
+======================  ===========  ====  ======================  ==========
+Group                   Edge, layer  Pins  Span (um)               Pitch (um)
+======================  ===========  ====  ======================  ==========
+Task stream             north, M5    66    x 38.364 to 50.844      0.192
+Fill stream             north, M5    134   x 100.428 to 113.196    0.096
+Cost stream             north, M5    131   x 116.460 to 153.900    0.288
+Test, core and fabric   west, M4     131   y 4.188 to 116.508      0.864
+======================  ===========  ====  ======================  ==========
 
-``clk`` (937.5 ps) and ``hclk`` (2.5 ns) are asynchronous, and the parent
-must not time paths between them. Port budgets count from the mean clock
-arrival over the block's own registers, so the parent's clock arrival at the
-pin should be balanced against the latency that the Liberty view gives. The
-stream ports have 375 ps of the core period outside the block and AHB-Lite
-1.25 ns of the fabric period.
+The north pins are 0.024 um wide and 0.192 um deep at the top edge, and the
+west pins 0.192 um deep and 0.024 um wide at the left edge. The order inside
+each group is that of the interface datasheet, section 1.1.
 
-``rst_n`` may be asserted and released asynchronously and must stay low for
-at least four ``clk`` cycles. ``hresetn`` must be released synchronously to
-``hclk`` and stay low for at least two ``hclk`` cycles. The effect of each
-reset alone is given in the interface datasheet, section 7.1.
+2.2 Layers and Blockages
+------------------------
+
+The block uses the metal stack as listed below.
+
+=====  ===========  ============================================================
+Layer  Preferred    Use inside the block
+       direction
+=====  ===========  ============================================================
+M1     north-south  cell pins and supply rails
+M2     east-west    signals and supply rails
+M3     north-south  signals
+M4     east-west    signals, clocks, west pins, SRAM pins and SRAM supply stripes
+M5     north-south  signals, clocks and north pins
+M6     east-west    signals and clocks
+M7     north-south  signals and clocks
+M8     east-west    supply straps
+M9     north-south  supply straps, which are the ``VDD`` and ``VSS`` pins
+=====  ===========  ============================================================
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``
+(``flow/finish.tcl``), which covers each occupied layer with one obstruction
+over the extent of the block's shapes. Every metal layer from M1 to M9 is
+obstructed, so the parent may route over the block only on the Pad layer,
+from which it reaches the M9 supply pins through V9. In run 10's abstract the obstruction
+covers x 0 to 172.360 um and y 2.059 to 125.550 um on M1 to M9 and on the Vt
+implant layers. The strips outside it along the east edge (1.682 um) and the
+south edge (2.059 um) lie inside the outline and hold no shapes of the block.
+
+3 Clocks and Port Budgets
+=========================
+
+3.1 Latency and Skew
+--------------------
+
+Port budgets count from the mean clock arrival over the block's own
+registers (``at_mean_arrival`` in the SDC). They assume that the parent
+balances its clocks so that its stream switch and fabric registers are
+clocked at that mean arrival. The block's ``clk`` and ``hclk`` pins are then
+reached earlier than the parent's own registers by the block's mean insertion
+delay. The figures are listed below. The arrivals are the sign-off's, with
+the SDC's ``BUFx2_ASAP7_75t_R`` driving the clock pin, whereas the Liberty
+views are written without that driver.
+
+======================================================  ==========================  ==========================
+Figure                                                  ``clk``                     ``hclk``
+======================================================  ==========================  ==========================
+Mean clock arrival at the registers, SS                 run 10: 325.3 ps            run 10: 125.3 ps
+Mean clock arrival at the registers, TT                 run 10: 233.2 ps            run 10: 91.0 ps
+Mean clock arrival at the registers, FF                 run 10: 183.5 ps            run 10: 72.0 ps
+Largest distance of a port register from the mean, SS   run 10: 28.0 ps             run 10: 5.3 ps
+Limit of that distance, 5% of the period                47 ps                       125 ps
+Sign-off ``clock_skew_ns``                              run 10: 54.0 ps             not reported
+Insertion delay over every clock sink, TT and SS        see runs/release_1.0.rst    see runs/release_1.0.rst
+Skew over every clock sink, TT and SS                   see runs/release_1.0.rst    see runs/release_1.0.rst
+======================================================  ==========================  ==========================
+
+The figures over every clock sink come from ``scripts/clock_report.tcl`` on
+the final database.
+
+3.2 Port Budgets
+----------------
+
+The port budgets of both modes are listed below. A maximum input delay is
+the time after the clock edge, at the block's mean register arrival, that the
+parent takes before an input reaches the pin. A maximum output delay is the
+time that the parent needs from the pin to its capturing register, setup
+included. The minimum delays are 0 on every port, so the block's hold was
+checked with inputs that change no earlier than the clock edge and with
+outputs captured at the clock edge. Inputs were driven by
+``BUFx2_ASAP7_75t_R`` in the sign-off.
+
+=====================================================  =========  ========  ===============  ===============  ========
+Ports                                                  Mode       Clock     Input max, min   Output max, min  Load
+=====================================================  =========  ========  ===============  ===============  ========
+``task_*``, ``fill_*``, ``cost_*``                     ``func``   clk       375 ps, 0        375 ps, 0        4 fF
+``ahb_*``                                              ``func``   hclk      1,250 ps, 0      1,250 ps, 0      8 fF
+``rst_n``, ``scan_en``, ``test_mode``, chains 0 to 13  ``func``   clk       375 ps, 0        375 ps, 0        4 fF
+``hresetn``, chains 14 and 15                          ``func``   hclk      375 ps, 0        375 ps, 0        4 fF
+Every port                                             ``shift``  as above  4,000 ps, 0      4,000 ps, 0      as above
+=====================================================  =========  ========  ===============  ===============  ========
+
+With the clocks balanced as in section 3.1, a stream input leaves the parent
+375 ps of the 937.5 ps period for its register's clock-to-output and the wire
+to the pin, and a stream output leaves it 375 ps from the pin to its
+capturing register. The block keeps the rest, less its uncertainty (28 ps
+setup and 8 ps hold on ``clk``, 75 ps and 8 ps on ``hclk``) and the port
+registers' distance from the mean.
+
+The parent must not time paths between ``clk`` and ``hclk``. Inside the
+block every crossing ends in a synchronizer, in the Gray-coded task count or
+in the held configuration, and is bounded to one core period. ``rst_n`` is
+asynchronous. The SDC bounds it to one core period up to the reset
+synchronizer and removes its hold check.
+
+3.3 Hold at the Parent
+----------------------
+
+Flat timing at a parent reads hold inside a block a few picoseconds worse
+than timing of the block alone. The margin that the block leaves for this,
+over ``func`` and ``shift``, and the difference that the parent-level flat
+timing check of ``make checks`` measured are listed below. That check times a
+small parent with the Liberty views and again flat with ``nacrite.v`` and the
+SPEF.
+
+============================================================  ==========================  ================================================
+Figure                                                        Value                       Measured by
+============================================================  ==========================  ================================================
+Hold margin left inside the block, worst at SS and FF         see runs/release_1.0.rst    sign-off ``slack`` on the extracted layout
+Hold slack at the parent, flat less with the Liberty views    see runs/release_1.0.rst    parent-level flat timing check (``make checks``)
+============================================================  ==========================  ================================================
+
+Run 10 left +0.7 ps at FF and +1.2 ps at SS, less than flat timing takes
+away. Where the margin in the table is smaller than the difference, the
+parent signs off the block's hold flat, with the netlist and the SPEF of
+section 1.2.
 
 4 Power
 =======
 
-The block has one supply pair, ``VDD`` and ``VSS``, on M9 straps running
-north-south, and expects one feed point per rail every 50 um at the parent's
-bumps. Its static drop budget is 3% of the supply on each rail. The parent's
-own drop adds to it, so the parent's share must be agreed against the
-block's measured figure.
+4.1 Grid
+--------
 
-5 Test
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid
+is built by ``flow/pdn.tcl`` with the sizes of ``flow/settings.tcl``, as
+listed below. Positions are strap centres in um from the block's lower-left
+corner, with k counting from 0, and the counts are those of run 10's layout.
+
+======  ===========  ==========  ================  ====================================  ====================
+Layer   Direction    Width (um)  Pitch a net (um)  Centres (um)                          Count
+======  ===========  ==========  ================  ====================================  ====================
+M1, M2  east-west    0.018       0.54              row edges, the nets 0.27 apart        every row
+M8      east-west    0.40        2.16              ``VDD`` y = 2.97 + 2.16k              56 a net
+                                                   ``VSS`` y = 3.78 + 2.16k
+M9      north-south  1.60        5.40              ``VSS`` x = 4.16 + 5.4k               32 ``VSS``, 31 ``VDD``
+                                                   ``VDD`` x = 6.86 + 5.4k
+======  ===========  ==========  ================  ====================================  ====================
+
+The first M9 strap lies 2.0 um inside the core edge and the first M8 strap
+0.81 um. The two nets' M9 straps are 1.1 um apart and their M8 straps
+0.41 um. The M9 straps run over the core height from y = 2.151 um to
+123.430 um and form the ``VDD`` and ``VSS`` pins of the abstract. The rails
+reach every M9 strap through a via stack of at most two cuts a layer, the M8
+straps join the M9 straps where they cross, and the SRAMs' M4 supply stripes
+join every M9 strap that crosses a macro.
+
+4.2 Feed Points
+---------------
+
+The block's drop was analysed with an ideal supply at the 12 feed points of
+each rail given below (``signoff/nacrite.toml``, ``[power]``). They lie on the
+M9 strap nearest each bump site of a 50 um bump pitch, and each rail has a
+point at every pairing of its x and y values.
+
+=======  ================================  ===================
+Rail     x (um)                            y (um)
+=======  ================================  ===================
+``VDD``  6.86, 60.86, 109.46, 158.06       11.0, 61.0, 111.0
+``VSS``  9.56, 58.16, 106.76, 160.76       11.0, 61.0, 111.0
+=======  ================================  ===================
+
+The parent's bumps feed the M9 straps at these points through V9. A parent
+that feeds the block at other points, or through a grid of its own, repeats
+the drop analysis with its own feed.
+
+4.3 Drop and Power
+------------------
+
+The static drop is held to 3% of the supply on each rail (21 mV at 0.7 V).
+The parent's drop up to the feed points adds to the block's drop beyond them,
+so of the 3% the parent has what the block leaves. The figures are listed
+below.
+
+================================================  ==================================================
+Figure                                            Value
+================================================  ==================================================
+Static drop of the block on ``VDD``               run 10: 1.59% (11.1 mV), worst at ``u_depth``
+Static drop of the block on ``VSS``               run 10: 1.50% (10.5 mV), worst at ``u_ref``
+Left to the parent on ``VDD``                     run 10: 1.41% (9.9 mV)
+Left to the parent on ``VSS``                     run 10: 1.50% (10.5 mV)
+Power on the sustained workload at TT             run 10: 52.7 mW, 34.6 mW of it in the macros
+Power that the grid is sized for                  60 mW (86 mA at 0.7 V)
+================================================  ==================================================
+
+The drop is a static analysis with ideal supplies at the feed points. The
+SRAM macros have no power model beyond what their Liberty and the limits
+state (3.0 mW for each ``fakeram_256x64`` and 1.5 mW for ``fakeram7_256x32``),
+and the activity comes from a simulation without cell delays, so glitch
+power is left out. The drop and the power are therefore estimates.
+
+5 Resets
+========
+
+The block has one reset for each clock. Their requirements are listed below,
+and the effect of each reset alone is given in the interface datasheet,
+section 7.1.
+
+===========  =======  =======================  ==================  =========================================
+Reset        Clock    Release                  Minimum low         Inside the block
+===========  =======  =======================  ==================  =========================================
+``rst_n``    clk      asynchronous             4 ``clk`` cycles    synchronized by two flops on both edges
+``hresetn``  hclk     synchronous to ``hclk``  2 ``hclk`` cycles   used directly by the fabric side
+===========  =======  =======================  ==================  =========================================
+
+``rst_n`` may be asserted and released asynchronously. The core enters reset
+at the third ``clk`` edge after ``rst_n`` falls and leaves it at the third
+edge after ``rst_n`` rises, and ``task_tready``, ``fill_tready`` and
+``cost_tvalid`` are 0 in between. ``hresetn`` is the AMBA system reset,
+and because the fabric side uses it directly it is timed against ``hclk``
+with the port budget of section 3.2.
+
+The block is started as follows.
+
+1. Run both clocks and pull ``rst_n`` and ``hresetn`` low together. Hold
+   ``rst_n`` low for at least 4 ``clk`` cycles, and ``hresetn`` for at least
+   2 ``hclk`` cycles after the core has entered reset at the third ``clk``
+   edge.
+2. Release both resets. The first stream transfer can be accepted at the
+   fourth ``clk`` edge after ``rst_n`` rises, and the first AHB-Lite transfer
+   after ``hresetn`` rises is accepted.
+3. Write D1, D2, D3, SHIFT and the 24 camera terms, then write 1 to
+   CTRL.COMMIT.
+4. Wait until STATUS.PENDING reads 0, when the core has copied the
+   configuration.
+5. Send the fills and the tasks.
+
+The held registers and the core's copy of the configuration have no reset,
+so no task may be sent before the first commit has completed. At power-up the
+commit acknowledge and its synchronizer start in an unknown state, and
+STATUS.PENDING follows them until the core reset has cleared the acknowledge
+and two ``hclk`` edges have carried that across. A write in that time may get
+ERROR or lose its commit, which the longer ``hresetn`` of step 1 prevents.
+
+6 Test
 ======
 
-In test, ``test_mode`` is held high and ``scan_en`` selects shift. Both clocks
-run at up to 100 MHz in shift mode, with 4.0 ns of each 10 ns period allowed
-outside the block on every port. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 13 are on ``clk`` and chains 14 and 15 on
-``hclk``. The flop order of each chain is written to
-``build/scan_chains.txt``. The SDFHx1 scan flops have only an inverted
-output, so a chain inverts its data once per flop, which the chain file
-records.
+6.1 Shift Protocol
+------------------
+
+Every flop except the two of the reset synchronizer is a scan flop (SDFH),
+stitched into 16 chains by placement. An SDFH cell has only an inverted
+output, and each stage drives the scan input of the next from it, so a bit is
+inverted once at every stage. The clock gates take ``scan_en`` as their test
+enable, so every gated branch is clocked during the shift. The shift is
+driven as follows, as ``scripts/shift_sim.py`` simulates it on the final
+netlist (``make check-shift``).
+
+1. Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``hresetn`` at 1. With
+   ``test_mode`` high the reset synchronizer is bypassed and ``rst_n`` acts on
+   the core directly.
+2. Pulse ``clk`` and ``hclk`` together, with a period of at least 10 ns.
+3. Change ``scan_in`` within 4.0 ns after a rising edge. It is taken at the
+   next rising edge.
+4. Strobe ``scan_out`` within the last 4.0 ns before a rising edge. It
+   changes after each rising edge.
+5. Shift for the length of the longest chain to load every chain, with the
+   shorter chains' patterns led by padding bits. After the L-th rising edge a
+   chain of L flops shows the first bit shifted in at ``scan_out``, inverted
+   when L is odd, and one further bit after each later edge.
+
+``views/nacrite_chains.txt`` gives the flop order of each chain from
+``scan_in`` to ``scan_out``, with the inversion at each stage. Only the shift
+has been simulated, and no capture patterns exist.
+
+6.2 Chains
+----------
+
+The chains of run 10 are listed below. Each chain i runs from ``scan_in[i]``
+to ``scan_out[i]``, and no chain crosses between the clocks, so none has a
+lockup latch.
+
+====================  ======  ==========================================  ================================
+Chains                Clock   Flops a chain                               ``scan_out`` against ``scan_in``
+====================  ======  ==========================================  ================================
+0 and 7               clk     run 10: 445                                 inverted
+1 to 6 and 8 to 13    clk     run 10: 446                                 not inverted
+14                    hclk    run 10: 348                                 not inverted
+15                    hclk    run 10: 349                                 inverted
+All 16                both    run 10: 6,939, 6,242 on clk, 697 on hclk
+====================  ======  ==========================================  ================================
+
+7 Known Limits
+==============
+
+The block meets its throughput only within the limits below, which follow
+from the interface datasheet (sections 4.2 and 8) and the block
+specification (sections 1.1 and 4.2).
+
+==========================================================  ==================================================
+Limit                                                       Value
+==========================================================  ==================================================
+Hypothesis step for the specified throughput                at most 1/4 pixel per hypothesis along the
+                                                            epipolar line, in each view
+Sustained rate at that step, at most 7.72 cycles a vector   run 10: 3.70 cycles a vector, 62.6 fps
+Miss to the next tap read, at most 6 cycles                 run 10: 5 cycles (``scripts/refill_bound.py``)
+Window refills of the two views                             one after the other
+Tiles held for each view                                    one
+Fill beats a tile                                           832
+==========================================================  ==================================================
+
+The testbench's sustained workload runs at exactly the supported step. A
+larger step moves the warped point out of the window more often, and because
+the two views share the tap fetch, a vector that misses in both views
+refills them one after the other. At one pixel per hypothesis every vector
+misses in both views and takes about 10 cycles, which the block does not
+support.
+
+Each bank holds one tile, so the fills of the next tile are held until the
+running task's last cost vector has been transferred, and each fill serves
+exactly one task.
+
+The configuration is copied only while no task is accepted or running, and
+AHB-Lite takes only word-aligned 32-bit transfers (interface datasheet,
+sections 6 and 7.2). The SRAM timing and power come from typical-only views,
+so the paths through the macros and the macro power are estimates at every
+corner.
