@@ -6,7 +6,7 @@
 import os
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from nacrite_model import (CTRL, DEPTH, REFERENCE, Block, Config, Task, bilinear, fetch_taps,
                            pack_channels, prior_of, trace_task, unpack_channels, variance)
@@ -240,9 +240,11 @@ def fill_beats(item):
     return beats
 
 
-def write_entries(path, digits, entries):
+def write_entries(path, digits, entries, note=None):
     with open(path, "w") as out:
         out.write(HEADER + "\n")
+        if note:
+            out.write(f"// {note}\n")
         out.write(f"{len(entries):0{digits}x}\n")
         for entry in entries:
             out.write(f"{entry:0{digits}x}\n")
@@ -254,7 +256,7 @@ def load_config(block, config):
     assert block.ahb_write(CTRL, 1)
 
 
-def write_case(name, configs, items):
+def write_case(name, configs, items, note=None):
     block = Block()
     load_config(block, configs[0])
     current = 0
@@ -283,12 +285,12 @@ def write_case(name, configs, items):
     os.makedirs(folder, exist_ok=True)
     for index, config in enumerate(configs):
         regs = [(address << 32) | data for address, data in config.register_writes()]
-        write_entries(os.path.join(folder, "regs.hex" if index == 0 else "regs_b.hex"), 12, regs)
-    write_entries(os.path.join(folder, "tasks.hex"), 32, task_entries)
-    write_entries(os.path.join(folder, "fills.hex"), 34, fill_entries)
-    write_entries(os.path.join(folder, "costs.hex"), 33, cost_entries)
+        write_entries(os.path.join(folder, "regs.hex" if index == 0 else "regs_b.hex"), 12, regs, note)
+    write_entries(os.path.join(folder, "tasks.hex"), 32, task_entries, note)
+    write_entries(os.path.join(folder, "fills.hex"), 34, fill_entries, note)
+    write_entries(os.path.join(folder, "costs.hex"), 33, cost_entries, note)
     if len(configs) > 1:
-        write_entries(os.path.join(folder, "cfg.hex"), 8, config_entries)
+        write_entries(os.path.join(folder, "cfg.hex"), 8, config_entries, note)
 
     size = sum(os.path.getsize(os.path.join(folder, file)) for file in os.listdir(folder))
     print(f"{name:9s} tasks {len(task_entries):3d}  vectors {len(cost_entries):6d}  "
@@ -332,19 +334,40 @@ WORKLOAD_TILES = (
 )
 
 
-def case_workload():
+def stretched_baseline(config, factor):
+    """Same cameras with e0 and e1 scaled, so the hypothesis step grows by factor."""
+    return replace(config, terms=tuple(view[:9] + (factor * view[9], factor * view[10], view[11])
+                                       for view in config.terms))
+
+
+# Throughput cases beyond the supported step of 1/4 pixel. The tiles, seeds
+# and inverse depths are the workload's, and only the baseline is longer.
+WORKLOAD_STEPS = {
+    "workload":       (1, None),
+    "workload_half":  (2, "Hypothesis step of 1/2 pixel, from model/gen_cases.py workload_half"),
+    "workload_pixel": (4, "Hypothesis step of 1 pixel, from model/gen_cases.py workload_pixel"),
+}
+
+
+def case_workload(name="workload"):
+    factor, note = WORKLOAD_STEPS[name]
+    config = stretched_baseline(WORKLOAD, factor) if factor != 1 else WORKLOAD
     rng = random.Random(103)
-    scene = Scene(WORKLOAD, 1003)
+    scene = Scene(config, 1003)
     items = []
     for stage, tx, ty in WORKLOAD_TILES:
         depth = None
         if stage != 1:
             depth = depth_tile(plane_priors(rng, tx, ty, 1500 if stage == 2 else 600))
         items.append(scene_item(scene, stage, tx, ty, depth))
-    completed = write_case("workload", [WORKLOAD], items)
-    fractions = [inside_fraction(WORKLOAD, item.task, item.depth) for item in items]
+    completed = write_case(name, [config], items, note)
+    fractions = [inside_fraction(config, item.task, item.depth) for item in items]
     print(f"          footprints inside {min(fractions):.3f} to {max(fractions):.3f}, "
           f"saturated {saturation_report(completed):.4f}")
+    for stage in (1, 2, 3):
+        misses, vectors = window_misses(config, [item for item in items if item.task.stage == stage])
+        print(f"          stage {stage}: {vectors:6d} vectors, misses view 0 {misses[0]:6d}, "
+              f"view 1 {misses[1]:6d}, either {misses[2]:6d}")
 
 # ------------------------------------------------------------------
 # window
@@ -407,6 +430,19 @@ def miss_counts(trace):
         counts["consecutive"] += missed and previous
         previous = missed
     return counts
+
+
+def window_misses(config, items):
+    """Vectors that miss in view 0, in view 1 and in either, each task from clear windows."""
+    misses, vectors = [0, 0, 0], 0
+    for item in items:
+        trace, _ = window_trace(config, item.task, item.depth or [0] * 64)
+        for _, hits in trace:
+            vectors += 1
+            misses[0] += not hits[0]
+            misses[1] += not hits[1]
+            misses[2] += not (hits[0] and hits[1])
+    return misses, vectors
 
 
 def case_window():
@@ -713,6 +749,8 @@ CASES = {
     "short": case_short,
     "hits": case_hits,
     "workload": case_workload,
+    "workload_half": lambda: case_workload("workload_half"),
+    "workload_pixel": lambda: case_workload("workload_pixel"),
     "window": case_window,
     "edges": case_edges,
     "refpix": case_refpix,
