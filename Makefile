@@ -25,7 +25,7 @@ endef
 
 .PHONY: all synth floorplan pdn global_place place check ci-place \
         check-floorplan check-final check-floorplan-negative image clean FORCE \
-        bench function early ci signoff stage-report
+        bench function early ci signoff stage-report throughput throughput-selftest
 
 all: place check-floorplan
 
@@ -191,6 +191,48 @@ stage-report: $(BUILD)/placed.odb
 	    $(OPENROAD) flow/report_stages.tcl > $(BUILD)/report_stages.log 2>&1 \
 	    || { tail -20 $(BUILD)/report_stages.log; exit 1; }
 	grep -E "^==|slack" $(BUILD)/reports/place_stages.rpt
+
+# ------------------------------------------------------------------
+# Throughput against the hypothesis step
+# ------------------------------------------------------------------
+
+# The sustained workload at 1/4, 1/2 and 1 pixel per hypothesis. The bench
+# holds only the first to its rate, and the report prints all three. Seed 1
+# is the one the sign-off's bench runs use.
+THROUGHPUT       := $(BUILD)/throughput
+THROUGHPUT_CASES := workload workload_half workload_pixel
+THROUGHPUT_JOBS  ?= 4
+THROUGHPUT_RUN   := +verilator+seed+1 +test=workload +period_ns=0.9375
+BENCH_SOURCES    := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+                    tb/models/fakeram7_256x32.v $(RTL_FILES) tb/nacrite_tb.sv
+
+$(THROUGHPUT)/obj/bench: $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	    --top-module nacrite_tb --Mdir $(@D) -o bench -j $(THROUGHPUT_JOBS) $^ \
+	    > $(THROUGHPUT)/build.log 2>&1 || { tail -20 $(THROUGHPUT)/build.log; exit 1; }
+
+throughput: $(THROUGHPUT)/obj/bench
+	for name in $(THROUGHPUT_CASES); do \
+	    $< $(THROUGHPUT_RUN) +case=$$name > $(THROUGHPUT)/$$name.log 2>&1 \
+	        || { tail -20 $(THROUGHPUT)/$$name.log; exit 1; }; \
+	done
+	python3 tb/throughput.py $(foreach name,$(THROUGHPUT_CASES),$(THROUGHPUT)/$(name).log)
+
+# The report must reject a run whose first expected cost is wrong
+throughput-selftest: $(THROUGHPUT)/obj/bench
+	rm -rf $(THROUGHPUT)/selftest
+	mkdir -p $(THROUGHPUT)/selftest/short
+	cp tests/cases/short/*.hex $(THROUGHPUT)/selftest/short/
+	awk 'NR == 3 {last = substr($$0, length($$0)); $$0 = substr($$0, 1, length($$0) - 1) (last == "0" ? "1" : "0")} {print}' \
+	    tests/cases/short/costs.hex > $(THROUGHPUT)/selftest/short/costs.hex
+	! cmp -s tests/cases/short/costs.hex $(THROUGHPUT)/selftest/short/costs.hex
+	$< $(THROUGHPUT_RUN) +cases=$(THROUGHPUT)/selftest +case=short > $(THROUGHPUT)/selftest/short.log 2>&1
+	if python3 tb/throughput.py $(THROUGHPUT)/selftest/short.log > $(THROUGHPUT)/selftest/report.log; then \
+	    cat $(THROUGHPUT)/selftest/report.log; exit 1; fi
+	grep "^throughput: FAIL short" $(THROUGHPUT)/selftest/report.log
+	@echo "throughput-selftest: PASS, the report rejected a run with a wrong cost"
 
 # ------------------------------------------------------------------
 # Pictures and cleaning

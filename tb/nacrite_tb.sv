@@ -271,7 +271,9 @@ module nacrite_tb;
         int     cost_sum;
 
         case_name = name;
-        dir = {"tests/cases/", name, "/"};
+        if (!$value$plusargs("cases=%s", dir))
+            dir = "tests/cases";
+        dir = {dir, "/", name, "/"};
 
         path = {dir, "tasks.hex"};
         if (!file_exists(path)) begin
@@ -390,6 +392,7 @@ module nacrite_tb;
     int           hold_left        = 0;
     int           burst_left       = 0;
     logic         ready_force_low  = 1'b0;
+    int           vector_stop      = -1;   // cost_tready falls once this many vectors are seen
 
     // Throughput figures
     longint       first_accept_cycle = -1;
@@ -397,8 +400,16 @@ module nacrite_tb;
     longint       prev_vector_cycle  = -1;
     longint       interval_sum       = 0;
     longint       interval_count     = 0;
+    longint       inner_sum          = 0;   // vector intervals inside a task
+    longint       inner_count        = 0;
+    longint       fill_wait          = 0;   // cycles the oldest task waits for its tiles
+    longint       stage_mark         = -1;  // last vector of the previous task
+    longint       stage_cycles  [3];
+    longint       stage_vectors [3];
 
     logic         prev_live       = 1'b0;
+    int           core_entries    = 0;   // times the core has entered reset
+    real          ready_low_first = -1.0;   // first edge with task_tready low
     logic         prev_cost_valid = 1'b0;
     logic         prev_cost_ready = 1'b0;
     logic         prev_cost_last  = 1'b0;
@@ -476,8 +487,10 @@ module nacrite_tb;
                 void'(task_q.pop_front());
             task_taken = 1'b1;
             tasks_accepted++;
-            if (first_accept_cycle < 0)
+            if (first_accept_cycle < 0) begin
                 first_accept_cycle = cycle;
+                stage_mark         = cycle;
+            end
         end
 
         // Fill handshake
@@ -493,6 +506,10 @@ module nacrite_tb;
             fill_taken = 1'b1;
             beats_accepted++;
         end
+
+        if (core_armed && live && owner_q.size() != 0 && !(tile_full[0] && tile_full[1] && tile_full[2] &&
+                                                           (owner_q[0] == 2'd0 || tile_full[3])))
+            fill_wait++;
 
         // Cost handshake
         if (core_armed && live && cost_tvalid && cost_tready) begin
@@ -516,6 +533,10 @@ module nacrite_tb;
                     interval_sum   += cycle - prev_vector_cycle;
                     interval_count += 1;
                 end
+                if (t >= 0 && index != task_cost_first[t] && prev_vector_cycle >= 0) begin
+                    inner_sum   += cycle - prev_vector_cycle;
+                    inner_count += 1;
+                end
             end else if (!lenient)
                 fail("cost vector beyond the expected count");
 
@@ -526,6 +547,11 @@ module nacrite_tb;
                         tile_full[d] = 1'b0;
                     if (stage != 2'd0)
                         tile_full[3] = 1'b0;
+                    if (stage_mark >= 0) begin
+                        stage_cycles[stage == 2'd3 ? 2 : stage]  += cycle - stage_mark;
+                        stage_vectors[stage == 2'd3 ? 2 : stage] += 256 * hypotheses_of(stage);
+                        stage_mark = cycle;
+                    end
                 end
                 tasks_completed++;
                 if (owner_q.size() == 0)
@@ -534,6 +560,12 @@ module nacrite_tb;
             prev_vector_cycle = cycle;
             last_vector_cycle = cycle;
         end
+
+        // Reset entries, and the commit window that task_tready shows
+        if (prev_live && !live)
+            core_entries++;
+        if (core_armed && live && !task_tready && ready_low_first < 0.0)
+            ready_low_first = $realtime;
 
         // Cost stream rules
         if (core_armed && live && prev_live && prev_cost_valid && !prev_cost_ready) begin
@@ -604,7 +636,7 @@ module nacrite_tb;
                 hold_active = 1'b0;
                 hold_last   = 1'b0;
             end
-        end else if (ready_force_low || !streams_on)
+        end else if (ready_force_low || !streams_on || (vector_stop >= 0 && vectors_seen >= vector_stop))
             cost_tready <= 1'b0;
         else if (ready_mode == 1)
             cost_tready <= ($urandom_range(99) < ready_pct);
@@ -695,6 +727,14 @@ module nacrite_tb;
         prev_vector_cycle  = -1;
         interval_sum       = 0;
         interval_count     = 0;
+        inner_sum          = 0;
+        inner_count        = 0;
+        fill_wait          = 0;
+        stage_mark         = -1;
+        for (int i = 0; i < 3; i++) begin
+            stage_cycles[i]  = 0;
+            stage_vectors[i] = 0;
+        end
     endtask
 
     task automatic stream_state(string label);
@@ -785,6 +825,7 @@ module nacrite_tb;
     logic [31:0] ahb_data  [0:AHB_MAX];
 
     logic        ahb_dp_ours     = 1'b0;
+    real         commit_edge     = -1.0;  // end of the data phase of the last COMMIT write
     logic        ahb_other_ready = 1'b1;
     logic        ahb_release     = 1'b0;
 
@@ -914,6 +955,9 @@ module nacrite_tb;
                         end
                     end else begin
                         ahb_data[current]  = ahb_rdata;
+                        if (x.write && x.addr == A_CTRL && x.wdata[0] && x.trans == T_NONSEQ &&
+                            x.size == 3'd2 && !ahb_resp)
+                            commit_edge = $realtime;
                         if (ahb_resp && !(first_low && data_cycles == 2))
                             fail($sformatf("AHB %s 0x%03h: ERROR without its first cycle",
                                            x.write ? "write" : "read", x.addr));
@@ -1111,7 +1155,7 @@ module nacrite_tb;
     // Tests post a pulse here and carry on, since fork blocks inside the
     // long test processes are split wrongly by Verilator with split cfuncs
     real core_reset_delay    = 0.0;
-    real core_reset_offset   = 0.5;
+    real core_reset_offset   = 0.5;   // below 0, rst_n falls right at the delay
     int  core_reset_posted   = 0;
     int  core_reset_done     = 0;
     real fabric_reset_delay  = 0.0;
@@ -1122,7 +1166,12 @@ module nacrite_tb;
         forever begin
             wait (core_reset_posted != core_reset_done);
             #(core_reset_delay);
-            pulse_core_reset(core_reset_offset, 4);
+            if (core_reset_offset < 0.0) begin
+                rst_n = 1'b0;
+                #(4.0 * clk_period);
+                rst_n = 1'b1;
+            end else
+                pulse_core_reset(core_reset_offset, 4);
             core_reset_done++;
         end
 
@@ -1153,12 +1202,33 @@ module nacrite_tb;
     // Test: workload
     // ==================================================================
 
-    task automatic test_workload();
-        int  start_errors;
-        int  vectors;
-        real vector_cycles;
+    // Only the workload at the supported hypothesis step of 1/4 pixel is held
+    // to the rate; other cases (+case=NAME) report theirs
+    localparam real VECTOR_CYCLES_MAX = 7.72;
 
-        load_case("workload");
+    function automatic string percent(longint part, longint whole);
+        return $sformatf("%0d (%0.1f%%)", part, 100.0 * real'(part) / real'(whole));
+    endfunction
+
+    function automatic string stage_rate(int index);
+        if (stage_vectors[index] == 0)
+            return $sformatf("stage %0d none", index + 1);
+        return $sformatf("stage %0d %0.2f", index + 1, real'(stage_cycles[index]) / real'(stage_vectors[index]));
+    endfunction
+
+    task automatic test_workload();
+        int     start_errors;
+        int     vectors;
+        real    vector_cycles;
+        string  name;
+        longint window;
+        longint issue;
+        longint refill;
+        longint fills;
+
+        if (!$value$plusargs("case=%s", name))
+            name = "workload";
+        load_case(name);
         start_errors = errors;
         load_and_commit(0, "workload commit");
         check_config(0, "workload readback");
@@ -1169,17 +1239,33 @@ module nacrite_tb;
             queue_run(t, 0);
             vectors += task_vectors[t];
         end
-        wait_vectors("workload", 12 * vectors + 50000);
+        wait_vectors("workload", 16 * vectors + 50000);
         group_result("workload vectors", start_errors,
                      $sformatf("%0d tasks, %0d vectors", task_count, vectors_checked));
 
         start_errors = errors;
         vector_cycles = real'(last_vector_cycle - first_accept_cycle) / real'(vectors);
         $display("FIGURE vector_cycles %0.2f", vector_cycles);
-        if (vector_cycles > 7.72)
-            fail($sformatf("vector_cycles %0.3f is above 7.72", vector_cycles));
+        if (name == "workload" && vector_cycles > VECTOR_CYCLES_MAX)
+            fail($sformatf("vector_cycles %0.3f is above %0.2f", vector_cycles, VECTOR_CYCLES_MAX));
         status_expect(1'b0, task_count, "workload status");
         group_result("workload rate", start_errors, $sformatf("%0.3f cycles per vector", vector_cycles));
+
+        // Where the cycles go. The cost sink is always ready and no fill beat
+        // can enter while a task runs, so every cycle beyond two between
+        // vectors of one task is a window refill stall. Tile fills are the
+        // cycles in which the oldest accepted task waits for its tiles.
+        window = last_vector_cycle - first_accept_cycle;
+        issue  = 2 * inner_count;
+        refill = inner_sum - 2 * inner_count;
+        fills  = fill_wait;
+        $display("activity window %0d cycles: issue %s, refill stalls %s, tile fills %s, other %s",
+                 window, percent(issue, window), percent(refill, window), percent(fills, window),
+                 percent(window - issue - refill - fills, window));
+        $display("activity stages %s, %s, %s cycles per vector, from the last vector of the task before",
+                 stage_rate(0), stage_rate(1), stage_rate(2));
+        $display("activity run %0d cycles to the last status read: refill stalls %s, tile fills %s, %0d fill beats",
+                 cycle, percent(refill, cycle), percent(fills, cycle), beats_accepted);
     endtask
 
     // ==================================================================
@@ -1742,11 +1828,103 @@ module nacrite_tb;
         wait_vectors(label, run_limit(0));
     endtask
 
-    // Resets the core a number of clk cycles after a COMMIT write
-    task automatic core_reset_in_commit(int delay, logic task_running);
-        string label;
+    // Core reset steps, in core cycles from the edge that ends the data phase
+    // of the COMMIT write. rst_n is low for four cycles and the core leaves
+    // reset at the third edge after it rises, so the first step's reset is
+    // over by the COMMIT edge. Each test checks against a measured commit
+    // that the last step starts after the handshake has ended.
+    localparam int  CORE_STEP_FIRST = -8;
+    localparam int  CORE_STEP_LAST  = 22;
+    localparam int  SAMPLE_VECTORS  = 64;
+    localparam real STEP_MARGIN     = 3.0;
 
-        label = $sformatf("core reset %0d cycles into a commit%s", delay, task_running ? " behind a task" : "");
+    real commit_ready_min = 0.0;
+    real commit_ready_max = 0.0;
+    real commit_end_min   = 0.0;
+    real commit_end_max   = 0.0;
+
+    // Times undisturbed commits at the ports with the core idle, by the edge
+    // where task_tready is low and the first STATUS read with PENDING 0
+    task automatic measure_commit(int count, string label);
+        real ready;
+        real done;
+
+        commit_ready_min = 1.0e9;
+        commit_ready_max = -1.0;
+        commit_end_min   = 1.0e9;
+        commit_end_max   = -1.0;
+        for (int n = 0; n < count; n++) begin
+            wait_hclk(1 + n % 3);
+            ready_low_first = -1.0;
+            ahb_list.delete();
+            ahb_list.push_back(xfer(1'b1, A_CTRL, 32'h1));
+            for (int i = 0; i < 16; i++)
+                ahb_list.push_back(xfer(1'b0, A_STATUS, 32'h0));
+            ahb_run();
+
+            ready = (ready_low_first - commit_edge) / clk_period;
+            done  = -1.0;
+            for (int i = 1; i <= 16 && done < 0.0; i++)
+                if (!ahb_data[i][0])
+                    done = (i - 1) * HCLK_PERIOD / clk_period;
+            if (ready_low_first < commit_edge)
+                fail($sformatf("%s: task_tready not low during the commit", label));
+            if (done < 0.0) begin
+                fail($sformatf("%s: STATUS.PENDING still 1 16 hclk cycles after COMMIT", label));
+                wait_not_pending(label);
+            end
+            commit_ready_min = (ready < commit_ready_min) ? ready : commit_ready_min;
+            commit_ready_max = (ready > commit_ready_max) ? ready : commit_ready_max;
+            commit_end_min   = (done < commit_end_min) ? done : commit_end_min;
+            commit_end_max   = (done > commit_end_max) ? done : commit_end_max;
+        end
+    endtask
+
+    // Checks that the COMMIT write ended at the edge the caller timed its reset from
+    function automatic void check_commit_edge(real expected, string label);
+        if (commit_edge < expected - 0.001 || commit_edge > expected + 0.001)
+            fail($sformatf("%s: COMMIT data phase ended at %0.3f ns, expected %0.3f ns",
+                           label, commit_edge, expected));
+    endfunction
+
+    // Task 0 until its first vectors are checked, then a core reset drops the rest
+    task automatic run_sampled(string label);
+        longint start;
+
+        queue_task(0);
+        queue_fills(0, 0);
+        for (int i = 0; i < SAMPLE_VECTORS; i++)
+            expect_q.push_back(task_cost_first[0] + i);
+        vector_stop = vectors_seen + SAMPLE_VECTORS;
+        start = cycle;
+        while (expect_q.size() != 0) begin
+            @(posedge clk);
+            if (cycle - start > run_limit(0)) begin
+                fail($sformatf("%s: cost vectors stopped", label));
+                stream_state(label);
+                break;
+            end
+        end
+        post_core_reset(0.0, 0.5);
+        wait_resets_done();
+        flush_streams();
+        vector_stop = -1;
+        wait (core_live == 1'b1);
+    endtask
+
+    // rst_n falls a number of core cycles and a random fraction after the
+    // COMMIT edge, and the commit must then complete with the held registers
+    // as written
+    task automatic core_reset_in_commit(int step, logic task_running);
+        string label;
+        real   fraction;
+        real   edge_time;
+        int    entries;
+
+        fraction = real'($urandom_range(999)) / 1000.0;
+        label = $sformatf("core reset %0.3f cycles into a commit", step + fraction);
+        if (task_running)
+            label = {label, " behind a task"};
         load_and_commit(2, label);
         write_config(0);
         if (task_running) begin
@@ -1757,16 +1935,27 @@ module nacrite_tb;
             while (cost_tvalid !== 1'b1)
                 @(posedge clk);
         end
+
+        // The write posted on the next hclk edge ends its data phase two edges later
+        entries = core_entries;
+        @(posedge hclk);
+        edge_time = $realtime + 3.0 * HCLK_PERIOD;
+        post_core_reset(3.0 * HCLK_PERIOD + (step + fraction) * clk_period, -1.0);
+        @(posedge hclk);
         reg_write(A_CTRL, 32'h1);
-        #((delay + 0.1 * $urandom_range(9)) * clk_period);
-        pulse_core_reset(0.1 * $urandom_range(9, 1), 4);
-        wait (core_live == 1'b0);
-        flush_streams();
-        ready_force_low = 1'b0;
+        check_commit_edge(edge_time, label);
+        wait (core_entries > entries);
+        if (task_running) begin
+            flush_streams();
+            ready_force_low = 1'b0;
+        end
+        wait_resets_done();
         wait (core_live == 1'b1);
         lenient = 1'b0;
+
         wait_not_pending(label);
-        run_checked(0, 0, label);
+        check_config(0, {label, ", held registers"});
+        run_sampled(label);
     endtask
 
     task automatic test_core_reset();
@@ -1794,22 +1983,49 @@ module nacrite_tb;
         check_config(0, "held registers after core resets");
         group_result("core reset in traffic", start_errors, "");
 
+        // Length of the handshake against the span of the steps. The core
+        // enters reset two to three cycles after rst_n falls.
+        start_errors = errors;
+        measure_commit(6, "core reset steps");
+        if (real'(CORE_STEP_LAST) + 2.0 < commit_end_max + STEP_MARGIN)
+            fail($sformatf("last core reset step %0d is inside the handshake (PENDING low at %0.2f cycles)",
+                           CORE_STEP_LAST, commit_end_max));
+        group_result("commit handshake", start_errors,
+                     $sformatf("task_tready low at %0.2f to %0.2f, PENDING low at %0.2f to %0.2f core cycles",
+                               commit_ready_min, commit_ready_max, commit_end_min, commit_end_max));
+
         start_errors = errors;
         core_reset_in_commit(0, 1'b1);
-        for (int delay = 0; delay <= 14; delay += 2)
-            core_reset_in_commit(delay, 1'b0);
+        for (int step = CORE_STEP_FIRST; step <= CORE_STEP_LAST; step++)
+            core_reset_in_commit(step, 1'b0);
+        run_checked(0, 0, "after commit resets");
         status_expect(1'b0, 1, "after commit resets");
-        group_result("core reset in commit", start_errors, "");
+        group_result("core reset in commit", start_errors,
+                     $sformatf("steps %0d to %0d", CORE_STEP_FIRST, CORE_STEP_LAST));
     endtask
 
     // ==================================================================
     // Test: fabric_reset
     // ==================================================================
 
-    task automatic fabric_reset_in_commit(int delay, logic task_running);
-        string label;
+    // Fabric reset steps, in hclk cycles from the COMMIT edge. hresetn falls
+    // half a cycle after the step's edge, so step -1 resets the write's own
+    // data phase.
+    localparam int FABRIC_STEP_FIRST = -1;
+    localparam int FABRIC_STEP_LAST  = 9;
 
-        label = $sformatf("fabric reset %0d cycles into a commit%s", delay, task_running ? " behind a task" : "");
+    // hresetn falls during a commit. PENDING must fall by itself and the held
+    // registers stay. A copy that the core started, seen as the task_tready
+    // low edge of an idle core, must have completed; otherwise the commit
+    // written after the reset must take effect.
+    task automatic fabric_reset_in_commit(int step, logic task_running);
+        string label;
+        real   edge_time;
+        logic  copied;
+
+        label = $sformatf("fabric reset %0d cycles into a commit", step);
+        if (task_running)
+            label = {label, " behind a task"};
         load_and_commit(2, label);
         write_config(0);
         if (task_running) begin
@@ -1820,11 +2036,21 @@ module nacrite_tb;
             while (cost_tvalid !== 1'b1)
                 @(posedge clk);
         end
+
+        @(posedge hclk);
+        ready_low_first = -1.0;
+        edge_time = $realtime + 3.0 * HCLK_PERIOD;
+        post_fabric_reset((3.0 + step) * HCLK_PERIOD);
+        @(posedge hclk);
         reg_write(A_CTRL, 32'h1);
-        wait_hclk(delay);
-        pulse_fabric_reset(2);
+        check_commit_edge(edge_time, label);
+        wait_resets_done();
+
         check_config(0, {label, ", held registers"});
         wait_not_pending(label);
+        copied = !task_running && ready_low_first >= edge_time;
+        if (copied)
+            run_checked(0, 0, {label, ", copy before the reset"});
         reg_write(A_CTRL, 32'h1);
         if (task_running) begin
             wait_hclk(10);
@@ -1834,7 +2060,8 @@ module nacrite_tb;
             lenient = 1'b0;
         end
         wait_not_pending(label);
-        run_checked(0, 0, label);
+        if (!copied)
+            run_checked(0, 0, label);
     endtask
 
     // Drives the transfer by hand, because hresetn has to fall in the first
@@ -1923,12 +2150,24 @@ module nacrite_tb;
         reg_expect(A_D3, 32'h0000_1359, "D3 after fabric resets in ERROR");
         group_result("fabric reset in ERROR", start_errors, "");
 
+        // Length of the handshake against the span of the steps. The fabric
+        // side is reset from the edge after each step's.
+        start_errors = errors;
+        measure_commit(6, "fabric reset steps");
+        if (real'(FABRIC_STEP_LAST + 1) * HCLK_PERIOD < (commit_end_max + STEP_MARGIN) * clk_period)
+            fail($sformatf("last fabric reset step %0d is inside the handshake (PENDING low at %0.2f core cycles)",
+                           FABRIC_STEP_LAST, commit_end_max));
+        group_result("commit handshake", start_errors,
+                     $sformatf("PENDING low at %0.1f to %0.1f hclk cycles",
+                               commit_end_min * clk_period / HCLK_PERIOD, commit_end_max * clk_period / HCLK_PERIOD));
+
         // Commit handshake phases
         start_errors = errors;
         fabric_reset_in_commit(0, 1'b1);
-        for (int delay = 0; delay <= 7; delay++)
-            fabric_reset_in_commit(delay, 1'b0);
-        group_result("fabric reset in commit", start_errors, "");
+        for (int step = FABRIC_STEP_FIRST; step <= FABRIC_STEP_LAST; step++)
+            fabric_reset_in_commit(step, 1'b0);
+        group_result("fabric reset in commit", start_errors,
+                     $sformatf("steps %0d to %0d", FABRIC_STEP_FIRST, FABRIC_STEP_LAST));
     endtask
 
     // ==================================================================
