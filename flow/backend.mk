@@ -13,7 +13,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: images scan cts route eco finish spef views gds handoff \
-        check-shift check-xprop check-slvt check-refill checks check-selftest
+        check-shift check-xprop check-slvt check-refill check-clock checks check-selftest
 
 # ------------------------------------------------------------------
 # Scan chains
@@ -155,7 +155,16 @@ check-slvt: $(SLVT_DB)
 check-refill:
 	python3 scripts/refill_bound.py
 
-checks: check-shift check-xprop check-slvt check-refill
+# Insertion delay and skew of every clock sink at TT and SS
+check-clock: $(FINAL)/nacrite.odb $(FINAL)/nacrite_typical.spef $(FINAL)/nacrite_slow.spef
+	for corner in typical slow; do \
+	    $(BACKEND_ENV) CORNER=$$corner CLOCK_DB=$(FINAL)/nacrite.odb CLOCK_SPEF=$(FINAL)/nacrite_$$corner.spef \
+	        CLOCK_REPORT=$(BUILD)/reports/clock_$$corner.rpt $(OPENROAD) scripts/clock_report.tcl \
+	        > $(BUILD)/clock_$$corner.log 2>&1 || { tail -40 $(BUILD)/clock_$$corner.log; exit 1; }; \
+	    grep -E "^clock |^clock_report" $(BUILD)/reports/clock_$$corner.rpt; \
+	done
+
+checks: check-shift check-xprop check-slvt check-refill check-clock
 
 # ------------------------------------------------------------------
 # Check self-test
@@ -163,7 +172,8 @@ checks: check-shift check-xprop check-slvt check-refill
 
 # Each check must reject one bad input: a chain list with two flops
 # swapped, a netlist whose ready flop has no reset, a database that is two
-# thirds SLVT, and a tap fetch that starts its refill three cycles late.
+# thirds SLVT, a tap fetch that starts its refill three cycles late, and a
+# clock gate fed straight from the port.
 SELFTEST := $(BUILD)/selftest
 
 $(SELFTEST)/swapped_chains.txt: $(BUILD)/scan_chains.txt
@@ -190,7 +200,20 @@ $(SELFTEST)/tap_fetch.v: rtl/tap_fetch.v
 	sed 's/wire refill_start  = miss & ~refill_busy;/reg miss_seen, miss_seen_again; always @(posedge clk) begin miss_seen <= skid_valid; miss_seen_again <= miss_seen; end wire refill_start = miss \& ~refill_busy \& miss_seen_again;/' $< > $@
 	grep -q miss_seen_again $@
 
-check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELFTEST)/tap_fetch.v $(BUILD)/scan.v
+# A final database with one clock gate fed straight from the clk port
+$(SELFTEST)/gate_on_port.odb: $(FINAL)/nacrite.odb
+	mkdir -p $(@D)
+	printf '%s\n' \
+	    'read_db $<' \
+	    'set block [ord::get_db_block]' \
+	    'set gate [$$block findInst u_warp.u_project_gate.u_icg]' \
+	    '[$$gate findITerm CLK] disconnect' \
+	    '[$$gate findITerm CLK] connect [$$block findNet clk]' \
+	    'write_db $@' > $(@D)/gate_on_port.tcl
+	$(OPENROAD) $(@D)/gate_on_port.tcl > $(@D)/gate_on_port.log 2>&1
+
+check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELFTEST)/tap_fetch.v $(BUILD)/scan.v \
+        $(SELFTEST)/gate_on_port.odb
 	if python3 scripts/shift_sim.py --netlist $(BUILD)/scan.v --chains $(SELFTEST)/swapped_chains.txt \
 	        > $(SELFTEST)/shift.log; then cat $(SELFTEST)/shift.log; exit 1; fi
 	grep "^shift_sim: FAIL" $(SELFTEST)/shift.log
@@ -203,6 +226,10 @@ check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELF
 	if python3 scripts/refill_bound.py --tap-fetch $(SELFTEST)/tap_fetch.v > $(SELFTEST)/refill.log; then \
 	    cat $(SELFTEST)/refill.log; exit 1; fi
 	grep "^refill_bound: FAIL" $(SELFTEST)/refill.log
+	if $(BACKEND_ENV) CORNER=slow CLOCK_DB=$(SELFTEST)/gate_on_port.odb CLOCK_SPEF=estimate \
+	        CLOCK_REPORT=$(SELFTEST)/clock.rpt $(OPENROAD) scripts/clock_report.tcl > $(SELFTEST)/clock.log 2>&1; then \
+	    cat $(SELFTEST)/clock.rpt; exit 1; fi
+	grep "^FAIL u_warp.u_project_gate" $(SELFTEST)/clock.rpt
 	@echo "check-selftest: PASS, every check rejected its bad input"
 
 # ------------------------------------------------------------------

@@ -1,28 +1,17 @@
 # ------------------------------------------------------------------
 # clock_report.tcl  Insertion delay and skew of every clock sink
 # ------------------------------------------------------------------
-#
-# Reads one database with one corner loaded (CORNER = slow, typical or
-# fast) and its parasitics, and reports the rising-edge arrival at every
-# register clock pin and macro clock pin of clk and hclk, gated ones
-# included. Sinks are grouped by the clock gate that drives them (or
-# "ungated"). The report fails when a figure exceeds the design values of
-# the specification's clocking section:
-#
-#   CLOCK_SKEW_MAX     global skew over all clk sinks, ps (default 90)
-#   CLOCK_GROUP_MAX    distance of a gated group's mean arrival from the
-#                      ungated mean, ps (default 25)
-#
-# Inputs (environment): CLOCK_DB, CLOCK_SPEF, CORNER, CLOCK_REPORT (output).
-# Every sink must have an arrival; a sink without one fails the report.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set corner  $::env(CORNER)
 set tag     [dict get {slow SS typical TT fast FF} $corner]
 set out     $::env(CLOCK_REPORT)
-set skew_max  [expr {[info exists ::env(CLOCK_SKEW_MAX)]  ? $::env(CLOCK_SKEW_MAX)  : 90.0}]
-set group_max [expr {[info exists ::env(CLOCK_GROUP_MAX)] ? $::env(CLOCK_GROUP_MAX) : 25.0}]
+# Design values of the specification's clocking section, in ps: global skew
+# over the clk sinks, and the distance of a gated group's mean arrival from
+# the ungated mean
+set skew_max  [expr {[info exists ::env(CLOCK_SKEW_MAX)]  ? $::env(CLOCK_SKEW_MAX)  : 60.0}]
+set group_max [expr {[info exists ::env(CLOCK_GROUP_MAX)] ? $::env(CLOCK_GROUP_MAX) : 20.0}]
 
 define_corners $corner
 read_db $::env(CLOCK_DB)
