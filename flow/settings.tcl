@@ -131,7 +131,7 @@ set clock_trim_tolerance 8.0
 set clock_tap_sizes     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
                          BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_setup_margin    0.0
-set cts_hold_margin     15.0
+set cts_hold_margin     10.0
 
 # ------------------------------------------------------------------
 # Routing
@@ -147,7 +147,7 @@ set antenna_iterations  5
 
 set eco_change_list     flow/eco_changes.txt
 set eco_setup_margin    0.0
-set eco_hold_margin     7.0
+set eco_hold_margin     8.0
 set eco_route_attempts  4
 
 # ------------------------------------------------------------------
