@@ -154,6 +154,7 @@ check-floorplan-negative: $(BUILD)/negative/macro_moved.odb
 # ------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -111,12 +111,17 @@ $(FINAL)/nacrite_%.lib: $(BUILD)/stamps/views_%.sha256
 	$(BACKEND_ENV) CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/views_$*.log; exit 1; }
 
+# The typical view serves power estimates at the parent. Its parasitics
+# equal the others', since the kit has one set of extraction rules.
+VIEW_CORNERS := $(CORNERS) typical
+
 # Pattern-rule files are kept, or make would delete them as intermediates
-.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/stamps/views_$(corner).sha256 $(BUILD)/eco/routed_$(corner).spef \
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/eco/routed_$(corner).spef) \
+            $(foreach corner,$(VIEW_CORNERS),$(BUILD)/stamps/views_$(corner).sha256 \
                 $(FINAL)/nacrite_$(corner).spef $(FINAL)/nacrite_$(corner).lib)
 
-spef:  $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef)
-views: $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).lib)
+spef:  $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).lib)
 
 # ------------------------------------------------------------------
 # GDS
@@ -134,7 +139,7 @@ $(FINAL)/nacrite.gds: $(BUILD)/stamps/gds.sha256
 
 gds: $(FINAL)/nacrite.gds
 
-handoff: finish spef views gds
+handoff: finish spef views gds abstract constraints chains
 
 # ------------------------------------------------------------------
 # Project checks
@@ -155,7 +160,7 @@ check-slvt: $(SLVT_DB)
 check-refill:
 	python3 scripts/refill_bound.py
 
-checks: check-shift check-xprop check-slvt check-refill
+checks: check-shift check-xprop check-slvt check-refill check-lef check-sdc check-chains check-parent
 
 # ------------------------------------------------------------------
 # Check self-test
@@ -163,7 +168,10 @@ checks: check-shift check-xprop check-slvt check-refill
 
 # Each check must reject one bad input: a chain list with two flops
 # swapped, a netlist whose ready flop has no reset, a database that is two
-# thirds SLVT, and a tap fetch that starts its refill three cycles late.
+# thirds SLVT, a tap fetch that starts its refill three cycles late, and
+# from the hand-off views (flow/handoff.mk) an abstract with a moved pin,
+# constraints with a wider hold uncertainty, a chain file with two flops
+# swapped and an FF view with short hold constraints.
 SELFTEST := $(BUILD)/selftest
 
 $(SELFTEST)/swapped_chains.txt: $(BUILD)/scan_chains.txt
@@ -203,6 +211,19 @@ check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELF
 	if python3 scripts/refill_bound.py --tap-fetch $(SELFTEST)/tap_fetch.v > $(SELFTEST)/refill.log; then \
 	    cat $(SELFTEST)/refill.log; exit 1; fi
 	grep "^refill_bound: FAIL" $(SELFTEST)/refill.log
+	if $(FLOW_ENV) CHECK_LEF=$(SELFTEST)/pin_moved.lef CHECK_DB=$(FINAL)/nacrite.odb $(OPENROAD) scripts/check_lef.tcl \
+	        > $(SELFTEST)/lef.log 2>&1; then grep "^check_lef" $(SELFTEST)/lef.log; exit 1; fi
+	grep "^check_lef: FAIL, pin task_tdata\[0\]" $(SELFTEST)/lef.log
+	if python3 scripts/compare_slacks.py --tolerance 1.0 \
+	        func_fast=$(CHECK_DIR)/sdc/block_func_fast.txt:$(SELFTEST)/sdc/handoff_func_fast.txt > $(SELFTEST)/sdc.log; then \
+	    cat $(SELFTEST)/sdc.log; exit 1; fi
+	grep "^check_sdc: FAIL" $(SELFTEST)/sdc.log
+	if python3 scripts/shift_sim.py --netlist $(FINAL)/nacrite.v --chains $(SELFTEST)/swapped_handoff_chains.txt \
+	        > $(SELFTEST)/handoff_shift.log; then cat $(SELFTEST)/handoff_shift.log; exit 1; fi
+	grep "^shift_sim: FAIL" $(SELFTEST)/handoff_shift.log
+	if python3 scripts/parent_summary.py --runs $(PARENT) --views $(SELFTEST)/parent --block $(CHECK_DIR)/sdc \
+	        --reports $(SELFTEST)/parent --corners fast > $(SELFTEST)/parent.log; then cat $(SELFTEST)/parent.log; exit 1; fi
+	grep "^parent_timing: FAIL, FF ahb_in hold" $(SELFTEST)/parent.log
 	@echo "check-selftest: PASS, every check rejected its bad input"
 
 # ------------------------------------------------------------------

@@ -1,0 +1,213 @@
+# ------------------------------------------------------------------
+# handoff.mk  Hand-off views, their commit and their checks
+# ------------------------------------------------------------------
+
+HANDOFF      := $(BUILD)/handoff
+MODES        := func shift
+CHECK_DIR    := $(BUILD)/checks
+PARENT       := $(CHECK_DIR)/parent
+REPORTS      := $(BUILD)/reports
+
+# Committed copy of each rebuilt view: built file, then views/ file
+COMMITTED := $(HANDOFF)/nacrite.lef:views/nacrite.lef \
+             $(FINAL)/nacrite_slow.lib:views/nacrite_ss.lib \
+             $(FINAL)/nacrite_fast.lib:views/nacrite_ff.lib \
+             $(FINAL)/nacrite_typical.lib:views/nacrite_tt.lib \
+             $(HANDOFF)/nacrite_func.sdc:views/nacrite_func.sdc \
+             $(HANDOFF)/nacrite_shift.sdc:views/nacrite_shift.sdc \
+             $(HANDOFF)/nacrite_chains.txt:views/nacrite_chains.txt
+
+RELEASED := $(FINAL)/nacrite.gds $(FINAL)/nacrite.v $(FINAL)/nacrite.def \
+            $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
+
+.PHONY: abstract constraints chains views-commit release-record \
+        check-lef check-sdc check-chains check-parent
+
+# ------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/abstract.sha256: $(FINAL)/nacrite.odb $(FINAL)/nacrite.lef flow/handoff_lef.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(HANDOFF)/nacrite.lef: $(BUILD)/stamps/abstract.sha256
+	mkdir -p $(@D)
+	$(BACKEND_ENV) HANDOFF_LEF=$@ $(OPENROAD) flow/handoff_lef.tcl > $(HANDOFF)/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/abstract.log; exit 1; }
+	grep "^handoff_lef:" $(HANDOFF)/abstract.log
+
+abstract: $(HANDOFF)/nacrite.lef
+
+# ------------------------------------------------------------------
+# Stand-alone constraints
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/constraints.sha256: $(FINAL)/nacrite.odb $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) \
+        flow/handoff_sdc.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(HANDOFF)/nacrite_%.sdc: $(BUILD)/stamps/constraints.sha256
+	mkdir -p $(@D)
+	$(BACKEND_ENV) MODE=$* HANDOFF_SDC=$@ $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/constraints_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/constraints_$*.log; exit 1; }
+	grep "^handoff_sdc:" $(HANDOFF)/constraints_$*.log
+
+constraints: $(foreach mode,$(MODES),$(HANDOFF)/nacrite_$(mode).sdc)
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/chains.sha256: $(FINAL)/nacrite.odb $(HANDOFF)/nacrite_shift.sdc flow/handoff_chains.tcl \
+        $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(HANDOFF)/nacrite_chains.txt: $(BUILD)/stamps/chains.sha256
+	$(BACKEND_ENV) HANDOFF_CHAINS=$@ HANDOFF_SHIFT_SDC=$(HANDOFF)/nacrite_shift.sdc \
+	    $(OPENROAD) flow/handoff_chains.tcl > $(HANDOFF)/chains.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/chains.log; exit 1; }
+	grep "^handoff_chains:" $(HANDOFF)/chains.log
+
+chains: $(HANDOFF)/nacrite_chains.txt
+
+.SECONDARY: $(foreach mode,$(MODES),$(HANDOFF)/nacrite_$(mode).sdc)
+
+# ------------------------------------------------------------------
+# Commit and release record
+# ------------------------------------------------------------------
+
+# Copies the rebuilt text views into views/ for the next commit
+views-commit: handoff
+	mkdir -p views
+	for pair in $(COMMITTED); do cp $${pair%%:*} $${pair##*:}; done
+	git status --short views
+
+# Size and sha256 of each view that is released but not committed. The
+# GDS and SPEF carry their date, so these change with every rebuild.
+release-record: handoff
+	mkdir -p $(REPORTS)
+	for file in $(RELEASED); do \
+	    printf '%-24s %10d  %s\n' $$(basename $$file) $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done | tee $(REPORTS)/release.txt
+
+# ------------------------------------------------------------------
+# Abstract against the database and the pin order
+# ------------------------------------------------------------------
+
+LEF_CHECKED ?= $(HANDOFF)/nacrite.lef
+
+check-lef: $(LEF_CHECKED) $(FINAL)/nacrite.odb
+	$(FLOW_ENV) CHECK_LEF=$(LEF_CHECKED) CHECK_DB=$(FINAL)/nacrite.odb $(OPENROAD) scripts/check_lef.tcl 2>&1 \
+	    | grep "^check_lef:"
+
+# ------------------------------------------------------------------
+# Hand-off constraints against the block's own
+# ------------------------------------------------------------------
+
+# Each figure file is {block,handoff}_MODE_CORNER, timed in a session of
+# its own on the final netlist and parasitics
+SDC_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
+$(CHECK_DIR)/sdc/block_%.txt: $(SDC_FILES) $(FINAL)/nacrite.v \
+        $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/block_slacks.tcl
+	mkdir -p $(@D)
+	$(BACKEND_ENV) CORNER=$(word 2,$(subst _, ,$*)) SLACK_SDC=constraints/nacrite_$(word 1,$(subst _, ,$*)).sdc \
+	    SLACK_FIGURES=$@ $(OPENROAD) scripts/block_slacks.tcl > $(@D)/block_$*.log 2>&1 \
+	    || { tail -20 $(@D)/block_$*.log; exit 1; }
+
+$(CHECK_DIR)/sdc/handoff_%.txt: $(foreach mode,$(MODES),$(HANDOFF)/nacrite_$(mode).sdc) $(FINAL)/nacrite.v \
+        $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/block_slacks.tcl
+	mkdir -p $(@D)
+	$(BACKEND_ENV) CORNER=$(word 2,$(subst _, ,$*)) SLACK_SDC=$(HANDOFF)/nacrite_$(word 1,$(subst _, ,$*)).sdc \
+	    SLACK_FIGURES=$@ $(OPENROAD) scripts/block_slacks.tcl > $(@D)/handoff_$*.log 2>&1 \
+	    || { tail -20 $(@D)/handoff_$*.log; exit 1; }
+
+check-sdc: $(foreach check,$(SDC_CHECKS),$(CHECK_DIR)/sdc/block_$(check).txt $(CHECK_DIR)/sdc/handoff_$(check).txt)
+	python3 scripts/compare_slacks.py --tolerance 1.0 \
+	    $(foreach check,$(SDC_CHECKS),$(check)=$(CHECK_DIR)/sdc/block_$(check).txt:$(CHECK_DIR)/sdc/handoff_$(check).txt)
+
+# ------------------------------------------------------------------
+# Hand-off chain file against the final netlist
+# ------------------------------------------------------------------
+
+check-chains: $(FINAL)/nacrite.v $(HANDOFF)/nacrite_chains.txt
+	python3 scripts/shift_sim.py --netlist $(FINAL)/nacrite.v --chains $(HANDOFF)/nacrite_chains.txt
+
+# ------------------------------------------------------------------
+# Parent-level timing, by the views and flat
+# ------------------------------------------------------------------
+
+PARENT_VIEW_SLOW ?= views/nacrite_ss.lib
+PARENT_VIEW_FAST ?= views/nacrite_ff.lib
+PARENT_SDC       ?= views/nacrite_func.sdc
+PARENT_ENV        = LIB_DIR=$(BUILD)/lib PARENT_NETLIST=$(PARENT)/nacrite_parent.v PARENT_SPEF=$(PARENT)/nacrite_parent.spef \
+                    PARENT_SDC=$(PARENT_SDC) BLOCK_NETLIST=$(FINAL)/nacrite.v
+
+$(PARENT)/nacrite_parent.v $(PARENT)/nacrite_parent.spef &: $(FINAL)/nacrite.v scripts/parent_netlist.py
+	mkdir -p $(PARENT)
+	python3 scripts/parent_netlist.py --netlist $< --out $(PARENT)/nacrite_parent.v --spef $(PARENT)/nacrite_parent.spef
+
+# One session a kind and corner: view_slow, flat_fast and so on
+$(PARENT)/%.txt: $(PARENT)/nacrite_parent.v $(PARENT_VIEW_SLOW) $(PARENT_VIEW_FAST) $(PARENT_SDC) \
+        $(FINAL)/nacrite.v $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/parent_timing.tcl
+	$(PARENT_ENV) PARENT_KIND=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    PARENT_VIEW=$(if $(filter %_slow,$*),$(PARENT_VIEW_SLOW),$(PARENT_VIEW_FAST)) \
+	    BLOCK_SPEF=$(FINAL)/nacrite_$(word 2,$(subst _, ,$*)).spef PARENT_FIGURES=$@ PARENT_REPORT=$(PARENT)/$*.rpt \
+	    sta -no_init -exit scripts/parent_timing.tcl > $(PARENT)/$*.log 2>&1 \
+	    || { tail -20 $(PARENT)/$*.log; exit 1; }
+	grep "^parent_timing:" $(PARENT)/$*.log
+
+PARENT_RUNS := $(foreach corner,$(CORNERS),$(PARENT)/view_$(corner).txt $(PARENT)/flat_$(corner).txt \
+                   $(CHECK_DIR)/sdc/block_func_$(corner).txt)
+
+check-parent: $(PARENT_RUNS)
+	mkdir -p $(REPORTS)
+	python3 scripts/parent_summary.py --runs $(PARENT) --block $(CHECK_DIR)/sdc --reports $(REPORTS) \
+	    --corners $(CORNERS)
+
+# ------------------------------------------------------------------
+# Self-test inputs of the hand-off checks
+# ------------------------------------------------------------------
+
+# An abstract with task_tdata[0] 1 um east of its place
+$(SELFTEST)/pin_moved.lef: views/nacrite.lef
+	mkdir -p $(@D)
+	awk '/^  PIN task_tdata\[0\]$$/ {inside = 1} inside && $$1 == "RECT" {$$2 += 1; $$4 += 1} \
+	    /^  END task_tdata\[0\]$$/ {inside = 0} {print}' $< > $@
+	! cmp -s $< $@
+
+# Hand-off constraints whose clk hold uncertainty is 6 ps above the block's
+$(SELFTEST)/uncertainty.sdc: views/nacrite_func.sdc
+	mkdir -p $(@D)
+	sed 's/^set_clock_uncertainty -hold 8.0000 clk$$/set_clock_uncertainty -hold 14.0000 clk/' $< > $@
+	! cmp -s $< $@
+
+$(SELFTEST)/sdc/handoff_func_fast.txt: $(SELFTEST)/uncertainty.sdc $(FINAL)/nacrite.v $(FINAL)/nacrite_fast.spef \
+        scripts/block_slacks.tcl
+	mkdir -p $(@D)
+	$(BACKEND_ENV) CORNER=fast SLACK_SDC=$< SLACK_FIGURES=$@ $(OPENROAD) scripts/block_slacks.tcl > $(@D)/handoff_func_fast.log 2>&1 \
+	    || { tail -20 $(@D)/handoff_func_fast.log; exit 1; }
+
+# A chain file with the second and third flops of chain 0 swapped
+$(SELFTEST)/swapped_handoff_chains.txt: views/nacrite_chains.txt
+	mkdir -p $(@D)
+	awk '/^  flop/ && ++count == 2 {held = $$0; next} {print} /^  flop/ && count == 3 && held != "" {print held; held = ""}' $< > $@
+	! cmp -s $< $@
+
+# An FF view whose input hold constraints are all 25 ps short, the error
+# that a clock port's driving cell once put into every arc
+$(SELFTEST)/hold_short_ff.lib: views/nacrite_ff.lib
+	mkdir -p $(@D)
+	awk '/timing_type/ {hold = /hold_rising/} hold && /values\("/ {split($$0, part, "\""); \
+	    $$0 = part[1] "\"" sprintf("%.5f", part[2] - 25) "\"" part[3]} {print}' $< > $@
+	! cmp -s $< $@
+
+$(SELFTEST)/parent/view_fast.txt: $(SELFTEST)/hold_short_ff.lib $(PARENT)/nacrite_parent.v $(PARENT_SDC) \
+        scripts/parent_timing.tcl
+	mkdir -p $(@D)
+	$(PARENT_ENV) PARENT_KIND=view CORNER=fast PARENT_VIEW=$< PARENT_FIGURES=$@ PARENT_REPORT=$(@D)/view_fast.rpt \
+	    sta -no_init -exit scripts/parent_timing.tcl > $(@D)/view_fast.log 2>&1 || { tail -20 $(@D)/view_fast.log; exit 1; }
+
+# The recipe that expects each FAIL line is check-selftest's, in backend.mk
+check-selftest: $(SELFTEST)/pin_moved.lef $(SELFTEST)/sdc/handoff_func_fast.txt $(CHECK_DIR)/sdc/block_func_fast.txt \
+                $(SELFTEST)/swapped_handoff_chains.txt $(SELFTEST)/parent/view_fast.txt $(PARENT)/flat_fast.txt
