@@ -96,3 +96,36 @@ reason = "commit handshake levels and busy flag; the Gray task count is taken on
 scheme = "qualified"
 from   = ["held_*"]
 reason = "held configuration, copied only while the synchronized commit request is high and the fabric side refuses writes to it"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make views-commit copies each from the build into views/
+[[rebuilt]]
+built     = "build/handoff/nacrite.lef"
+committed = "views/nacrite.lef"
+
+[[rebuilt]]
+built     = "build/final/nacrite_slow.lib"
+committed = "views/nacrite_ss.lib"
+
+[[rebuilt]]
+built     = "build/final/nacrite_fast.lib"
+committed = "views/nacrite_ff.lib"
+
+[[rebuilt]]
+built     = "build/final/nacrite_typical.lib"
+committed = "views/nacrite_tt.lib"
+
+[[rebuilt]]
+built     = "build/handoff/nacrite_func.sdc"
+committed = "views/nacrite_func.sdc"
+
+[[rebuilt]]
+built     = "build/handoff/nacrite_shift.sdc"
+committed = "views/nacrite_shift.sdc"
+
+[[rebuilt]]
+built     = "build/handoff/nacrite_chains.txt"
+committed = "views/nacrite_chains.txt"
