@@ -180,8 +180,8 @@ checks: check-shift check-xprop check-slvt check-refill check-clock check-lef ch
 # thirds SLVT, a tap fetch that starts its refill three cycles late, a
 # clock gate fed straight from the port, and from the hand-off views
 # (flow/handoff.mk) an abstract with a moved pin, constraints with a wider
-# hold uncertainty, a chain file with two flops swapped and an FF view with
-# short hold constraints.
+# hold uncertainty, a chain file with two flops swapped and block figures
+# with 1 ps of hold.
 SELFTEST := $(BUILD)/selftest
 
 $(SELFTEST)/swapped_chains.txt: $(BUILD)/scan_chains.txt
@@ -248,9 +248,10 @@ check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELF
 	if python3 scripts/shift_sim.py --netlist $(FINAL)/nacrite.v --chains $(SELFTEST)/swapped_handoff_chains.txt \
 	        > $(SELFTEST)/handoff_shift.log; then cat $(SELFTEST)/handoff_shift.log; exit 1; fi
 	grep "^shift_sim: FAIL" $(SELFTEST)/handoff_shift.log
-	if python3 scripts/parent_summary.py --runs $(PARENT) --views $(SELFTEST)/parent --block $(CHECK_DIR)/sdc \
+	mkdir -p $(SELFTEST)/parent
+	if python3 scripts/parent_summary.py --runs $(PARENT) --block $(SELFTEST)/block \
 	        --reports $(SELFTEST)/parent --corners fast > $(SELFTEST)/parent.log; then cat $(SELFTEST)/parent.log; exit 1; fi
-	grep "^parent_timing: FAIL, FF ahb_in hold" $(SELFTEST)/parent.log
+	grep "^parent_timing: FAIL, FF block hold" $(SELFTEST)/parent.log
 	@echo "check-selftest: PASS, every check rejected its bad input"
 
 # ------------------------------------------------------------------

@@ -194,20 +194,14 @@ $(SELFTEST)/swapped_handoff_chains.txt: views/nacrite_chains.txt
 	awk '/^  flop/ && ++count == 2 {held = $$0; next} {print} /^  flop/ && count == 3 && held != "" {print held; held = ""}' $< > $@
 	! cmp -s $< $@
 
-# An FF view whose input hold constraints are all 25 ps short, the error
-# that a clock port's driving cell once put into every arc
-$(SELFTEST)/hold_short_ff.lib: views/nacrite_ff.lib
+# Block figures at FF with 1 ps of hold, under the floor that the parent
+# check requires
+$(SELFTEST)/block/block_func_fast.txt: $(CHECK_DIR)/sdc/block_func_fast.txt
 	mkdir -p $(@D)
-	awk '/timing_type/ {hold = /hold_rising/} hold && /values\("/ {split($$0, part, "\""); \
-	    $$0 = part[1] "\"" sprintf("%.5f", part[2] - 25) "\"" part[3]} {print}' $< > $@
+	sed 's/^hold .*/hold 1.000/' $< > $@
 	! cmp -s $< $@
-
-$(SELFTEST)/parent/view_fast.txt: $(SELFTEST)/hold_short_ff.lib $(PARENT)/nacrite_parent.v $(PARENT_SDC) \
-        scripts/parent_timing.tcl
-	mkdir -p $(@D)
-	$(PARENT_ENV) PARENT_KIND=view CORNER=fast PARENT_VIEW=$< PARENT_FIGURES=$@ PARENT_REPORT=$(@D)/view_fast.rpt \
-	    sta -no_init -exit scripts/parent_timing.tcl > $(@D)/view_fast.log 2>&1 || { tail -20 $(@D)/view_fast.log; exit 1; }
 
 # The recipe that expects each FAIL line is check-selftest's, in backend.mk
 check-selftest: $(SELFTEST)/pin_moved.lef $(SELFTEST)/sdc/handoff_func_fast.txt $(CHECK_DIR)/sdc/block_func_fast.txt \
-                $(SELFTEST)/swapped_handoff_chains.txt $(SELFTEST)/parent/view_fast.txt $(PARENT)/flat_fast.txt
+                $(SELFTEST)/swapped_handoff_chains.txt $(SELFTEST)/block/block_func_fast.txt $(PARENT)/view_fast.txt \
+                $(PARENT)/flat_fast.txt

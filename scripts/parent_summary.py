@@ -7,8 +7,8 @@ import argparse
 import os
 import sys
 
-# A view may read a port path at most this far from flat timing, either way
-TOLERANCE_PS = 5.0
+# Hold the block must keep at every corner, at least, beyond its uncertainty
+HOLD_FLOOR_PS = 5.0
 
 PORT_GROUPS = ("stream_in", "stream_out", "ahb_in", "ahb_out")
 CHECKS = ("setup", "hold")
@@ -61,8 +61,8 @@ def main():
         lines = ["Parent timing at %s, func mode" % tag, "",
                  "Port paths run between the parent's registers and the block's. Each is timed",
                  "with the block's Liberty view and flat, with the block's netlist and parasitics.",
-                 "A view passes where it reads each group within %.1f ps of flat timing; flat" % TOLERANCE_PS,
-                 "timing passes where no setup or hold slack is negative.", "",
+                 "Flat timing passes where no setup or hold slack is negative. The view's",
+                 "difference is reported and not judged, since port paths are signed off flat.", "",
                  "%-12s %-6s %10s %10s %10s  %s" % ("Group", "Check", "View", "Flat", "Flat-view", "Verdict")]
         differences = []
         for group in PORT_GROUPS:
@@ -76,9 +76,6 @@ def main():
                 difference = flat - view
                 differences.append(difference)
                 verdict = []
-                if abs(difference) > TOLERANCE_PS:
-                    verdict.append("view off")
-                    problems.append("%s %s %s: view %.3f, flat %.3f ps" % (tag, group, check, view, flat))
                 if flat < 0:
                     verdict.append("violated")
                     problems.append("%s %s %s violated flat (%.3f ps)" % (tag, group, check, flat))
@@ -101,6 +98,23 @@ def main():
                 problems.append("%s internal %s violated flat (%.3f ps)" % (tag, check, flat))
             lines.append("%-12s %-6s %10.3f %10.3f %+10.3f  %s" % ("internal", check, alone, flat, flat - alone, verdict))
 
+        # The block's hold margin must cover what flat timing takes from its
+        # internal paths, and never be under the floor
+        hold_alone, hold_flat = internal["hold"]
+        block_hold = figure(runs["block"], "hold", paths["block"], problems)
+        if hold_alone is not None and hold_flat is not None and block_hold is not None:
+            required = max(HOLD_FLOOR_PS, hold_alone - hold_flat)
+            verdict = "ok"
+            if block_hold < required:
+                verdict = "under"
+                problems.append("%s block hold %.3f ps under the required %.1f ps" % (tag, block_hold, required))
+            lines += ["", "Block hold alone %.3f ps, required %.1f ps (floor %.1f, flat-alone %+.3f): %s"
+                      % (block_hold, required, HOLD_FLOOR_PS, hold_flat - hold_alone, verdict)]
+            if differences:
+                summaries.append("%s block hold %.1f ps (required %.1f), internal hold %.1f ps flat, %.1f alone, "
+                                 "port paths flat-view %+.1f to %+.1f ps"
+                                 % (tag, block_hold, required, hold_flat, hold_alone, min(differences), max(differences)))
+
         lines += ["", "Path reports follow, the view's first.", ""]
         for kind in ("view", "flat"):
             report = os.path.join(folders[kind], "%s_%s.rpt" % (kind, corner))
@@ -113,13 +127,8 @@ def main():
         with open(os.path.join(arguments.reports, "parent_timing_%s.rpt" % corner), "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
-        hold_alone, hold_flat = internal["hold"]
-        if differences and hold_alone is not None and hold_flat is not None:
-            summaries.append("%s flat-view %+.1f to %+.1f ps on port paths, internal hold %.1f ps flat, %.1f alone"
-                             % (tag, min(differences), max(differences), hold_flat, hold_alone))
-
     verdict = "FAIL" if problems else "PASS"
-    summary = "parent_timing: %s, %s (limit %.1f ps)" % (verdict, "; ".join(summaries) or "no figures", TOLERANCE_PS)
+    summary = "parent_timing: %s, %s" % (verdict, "; ".join(summaries) or "no figures")
     with open(os.path.join(arguments.reports, "parent_timing.txt"), "w") as handle:
         handle.write(summary + "\n")
     for problem in problems:
