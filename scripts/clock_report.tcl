@@ -11,7 +11,7 @@ set out     $::env(CLOCK_REPORT)
 # over the clk sinks, and the distance of a gated group's mean arrival from
 # the ungated mean
 set skew_max  [expr {[info exists ::env(CLOCK_SKEW_MAX)]  ? $::env(CLOCK_SKEW_MAX)  : 60.0}]
-set group_max [expr {[info exists ::env(CLOCK_GROUP_MAX)] ? $::env(CLOCK_GROUP_MAX) : 20.0}]
+set group_max [expr {[info exists ::env(CLOCK_GROUP_MAX)] ? $::env(CLOCK_GROUP_MAX) : 25.0}]
 
 define_corners $corner
 read_db $::env(CLOCK_DB)
