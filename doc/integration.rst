@@ -12,9 +12,7 @@ clock trees and its power grid inside. It runs on the core clock ``clk``
 (937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
 each other. The function, ports and registers are given in the interface
 datasheet and the design in the block specification. Every figure measured on
-a layout names its run. Run 10 is the signed-off run (``runs/signoff_10.rst``),
-and a value given as "see runs/release_1.0.rst" is measured on the release
-layout and recorded there.
+a layout names its run. Run 13 is the signed-off run (``runs/signoff_13.rst``).
 
 1 Views
 =======
@@ -94,7 +92,7 @@ extracted with the same rules.
 
 The north edge abuts the depth processor's stream switch. Its pins follow
 ``constraints/pin_order.txt`` and are frozen with the outline. The east and
-south edges carry no pins. The pin groups lie as below in run 10's abstract,
+south edges carry no pins. The pin groups lie as below in run 13's abstract,
 with x and y in um from the block's lower-left corner.
 
 ======================  ===========  ====  ======================  ==========
@@ -130,14 +128,14 @@ M8     east-west    supply straps
 M9     north-south  supply straps, which are the ``VDD`` and ``VSS`` pins
 =====  ===========  ============================================================
 
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``
-(``flow/finish.tcl``), which covers each occupied layer with one obstruction
-over the extent of the block's shapes. Every metal layer from M1 to M9 is
-obstructed, so the parent may route over the block only on the Pad layer,
-from which it reaches the M9 supply pins through V9. In run 10's abstract the obstruction
-covers x 0 to 172.360 um and y 2.059 to 125.550 um on M1 to M9 and on the Vt
-implant layers. The strips outside it along the east edge (1.682 um) and the
-south edge (2.059 um) lie inside the outline and hold no shapes of the block.
+The hand-off abstract ``views/nacrite.lef`` is written by
+``flow/handoff_lef.tcl`` from the abstract of ``flow/finish.tcl``, with the
+obstruction of every layer from M1 to M9 and of the Vt implant layers
+widened to the whole outline, so that the strips along the east and south
+edges that hold no shapes of the block are covered too. The parent may
+therefore route over the block only on the Pad layer, from which it reaches
+the M9 supply pins through V9, and it reaches each signal pin from outside
+the edge on the pin's layer. The abstract carries no antenna data.
 
 3 Clocks and Port Budgets
 =========================
@@ -157,14 +155,14 @@ views are written without that driver.
 ======================================================  ==========================  ==========================
 Figure                                                  ``clk``                     ``hclk``
 ======================================================  ==========================  ==========================
-Mean clock arrival at the registers, SS                 run 10: 325.3 ps            run 10: 125.3 ps
-Mean clock arrival at the registers, TT                 run 10: 233.2 ps            run 10: 91.0 ps
-Mean clock arrival at the registers, FF                 run 10: 183.5 ps            run 10: 72.0 ps
-Largest distance of a port register from the mean, SS   run 10: 28.0 ps             run 10: 5.3 ps
+Mean clock arrival at the registers, SS                 run 13: 283.0 ps            run 13: 125.6 ps
+Mean clock arrival at the registers, TT                 run 13: 204.3 ps            run 13: 91.2 ps
+Mean clock arrival at the registers, FF                 run 13: 160.8 ps            run 13: 72.2 ps
+Largest distance of a port register from the mean, SS   run 13: 24.7 ps             run 13: 5.5 ps
 Limit of that distance, 5% of the period                47 ps                       125 ps
-Sign-off ``clock_skew_ns``                              run 10: 54.0 ps             not reported
-Insertion delay over every clock sink, TT and SS        see runs/release_1.0.rst    see runs/release_1.0.rst
-Skew over every clock sink, TT and SS                   see runs/release_1.0.rst    see runs/release_1.0.rst
+Sign-off ``clock_skew_ns``                              run 13: 47.4 ps             not reported
+Insertion delay over every clock sink, TT and SS        run 13: 218.6, 303.7 ps     run 13: 98.1, 135.3 ps  
+Skew over every clock sink, TT and SS                   run 13: 46.9, 57.0 ps       run 13: 9.0, 11.0 ps    
 ======================================================  ==========================  ==========================
 
 The figures over every clock sink come from ``scripts/clock_report.tcl`` on
@@ -218,14 +216,20 @@ SPEF.
 ============================================================  ==========================  ================================================
 Figure                                                        Value                       Measured by
 ============================================================  ==========================  ================================================
-Hold margin left inside the block, worst at SS and FF         see runs/release_1.0.rst    sign-off ``slack`` on the extracted layout
-Hold slack at the parent, flat less with the Liberty views    see runs/release_1.0.rst    parent-level flat timing check (``make checks``)
+Hold margin left inside the block, worst at SS and FF         run 13: 11.8, 6.6 ps        sign-off ``slack`` on the extracted layout
+Hold slack at the parent, flat less with the Liberty views    run 13: see below           parent-level flat timing check (``make checks``)
 ============================================================  ==========================  ================================================
 
-Run 10 left +0.7 ps at FF and +1.2 ps at SS, less than flat timing takes
-away. Where the margin in the table is smaller than the difference, the
-parent signs off the block's hold flat, with the netlist and the SPEF of
-section 1.2.
+In run 13 flat timing read the block's internal hold within 0.1 ps of the
+block alone at SS and FF, so the margin follows the 5 ps floor that the
+block keeps beyond its 8 ps uncertainty. It was put in by the
+routed-database ECO on extracted parasitics with an 8 ps margin. On the
+port paths the Liberty views read up to 16 ps more hold and 44 ps more
+setup than flat timing (``runs/signoff_13/parent_timing_*.txt``), because
+``write_timing_model`` puts no derate on the views' check arcs and gives
+each output one arc from the late path. The parent therefore signs off the
+block's port paths flat, with the netlist and the SPEF of section 1.2, and
+uses the views for planning only.
 
 4 Power
 =======
@@ -236,7 +240,7 @@ section 1.2.
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid
 is built by ``flow/pdn.tcl`` with the sizes of ``flow/settings.tcl``, as
 listed below. Positions are strap centres in um from the block's lower-left
-corner, with k counting from 0, and the counts are those of run 10's layout.
+corner, with k counting from 0, and the counts are those of run 13's layout.
 
 ======  ===========  ==========  ================  ====================================  ====================
 Layer   Direction    Width (um)  Pitch a net (um)  Centres (um)                          Count
@@ -286,11 +290,11 @@ below.
 ================================================  ==================================================
 Figure                                            Value
 ================================================  ==================================================
-Static drop of the block on ``VDD``               run 10: 1.59% (11.1 mV), worst at ``u_depth``
-Static drop of the block on ``VSS``               run 10: 1.50% (10.5 mV), worst at ``u_ref``
-Left to the parent on ``VDD``                     run 10: 1.41% (9.9 mV)
-Left to the parent on ``VSS``                     run 10: 1.50% (10.5 mV)
-Power on the sustained workload at TT             run 10: 52.7 mW, 34.6 mW of it in the macros
+Static drop of the block on ``VDD``               run 13: 1.59% (11.1 mV), worst at ``u_depth``
+Static drop of the block on ``VSS``               run 13: 1.50% (10.5 mV), worst at ``u_ref``
+Left to the parent on ``VDD``                     run 13: 1.41% (9.9 mV)
+Left to the parent on ``VSS``                     run 13: 1.50% (10.5 mV)
+Power on the sustained workload at TT             run 13: 52.8 mW, 34.6 mW of it in the macros
 Power that the grid is sized for                  60 mW (86 mA at 0.7 V)
 ================================================  ==================================================
 
@@ -377,18 +381,18 @@ has been simulated, and no capture patterns exist.
 6.2 Chains
 ----------
 
-The chains of run 10 are listed below. Each chain i runs from ``scan_in[i]``
+The chains of run 13 are listed below. Each chain i runs from ``scan_in[i]``
 to ``scan_out[i]``, and no chain crosses between the clocks, so none has a
 lockup latch.
 
 ====================  ======  ==========================================  ================================
 Chains                Clock   Flops a chain                               ``scan_out`` against ``scan_in``
 ====================  ======  ==========================================  ================================
-0 and 7               clk     run 10: 445                                 inverted
-1 to 6 and 8 to 13    clk     run 10: 446                                 not inverted
-14                    hclk    run 10: 348                                 not inverted
-15                    hclk    run 10: 349                                 inverted
-All 16                both    run 10: 6,939, 6,242 on clk, 697 on hclk
+0 and 7               clk     run 13: 445                                 inverted
+1 to 6 and 8 to 13    clk     run 13: 446                                 not inverted
+14                    hclk    run 13: 348                                 not inverted
+15                    hclk    run 13: 349                                 inverted
+All 16                both    run 13: 6,939, 6,242 on clk, 697 on hclk
 ====================  ======  ==========================================  ================================
 
 7 Known Limits
@@ -403,8 +407,8 @@ Limit                                                       Value
 ==========================================================  ==================================================
 Hypothesis step for the specified throughput                at most 1/4 pixel per hypothesis along the
                                                             epipolar line, in each view
-Sustained rate at that step, at most 7.72 cycles a vector   run 10: 3.70 cycles a vector, 62.6 fps
-Miss to the next tap read, at most 6 cycles                 run 10: 5 cycles (``scripts/refill_bound.py``)
+Sustained rate at that step, at most 7.72 cycles a vector   run 13: 3.70 cycles a vector, 62.6 fps
+Miss to the next tap read, at most 6 cycles                 run 13: 5 cycles (``scripts/refill_bound.py``)
 Window refills of the two views                             one after the other
 Tiles held for each view                                    one
 Fill beats a tile                                           832

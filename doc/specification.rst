@@ -106,6 +106,53 @@ high, when no write can reach them. Each crossing is bounded in the SDC by one
 core period with ``set_max_delay -ignore_clock_latency`` and has its hold
 check removed.
 
+3.1 Clock Trees
+---------------
+
+``clk`` drives 2,561 ungated registers, 28 clock gates with 3,683 registers
+behind them, and the clock pins of the six SRAM macros. The tree is built
+in ``flow/cts.tcl`` so that registers behind a gate and ungated registers
+arrive together and share the top of the tree, which keeps the OCV derate
+off most of the clock path of a path between them. The steps are listed
+below.
+
+1. The gates are taken off the root net, and one call of the tree builder
+   makes the register tree (BUFx12, clock wires estimated on M5) and a
+   tree under each gate.
+2. The insertion delay of each gated tree, from the gate's output to the
+   mean of its registers, is measured. It is 70 to 126 ps at SS on
+   placement estimates, and with the gate itself a gated register needs
+   its gate clocked 95 to 165 ps before the ungated registers.
+3. A delay buffer (BUFx12) is put under the root buffer ahead of every
+   register branch, so that the root net arrives early enough for the
+   deepest gated trees.
+4. Each gate gets a tap buffer at the nearest pin of the register-tree net
+   whose arrival, with the tap buffer and the wire to the gate, leaves its
+   registers level with the ungated mean. The trunk then carries one small
+   input for each gate and not the wire to it.
+5. Trim rounds measure every gated group again. A group more than 20 ps off
+   gets a delay buffer or has its tap moved one level up, and one more than
+   8 ps off has its tap buffer sized one step (BUFx2 to BUFx12). The rounds
+   repeat up to three times, since every change loads the shared trunk.
+6. Each SRAM clock pin gets a BUFx12 leaf buffer of its own, fed from the
+   parent net of the nearest register leaf.
+
+The tree is designed to the figures below, on the final database with
+extracted parasitics at SS, as ``scripts/clock_report.tcl`` measures them
+over every register and macro clock pin.
+
+================================================  ==============
+Figure                                            Design value
+================================================  ==============
+Mean of a gated group from the ungated mean       within 25 ps
+SRAM clock pins from the ungated mean             within 25 ps
+Skew over every ``clk`` sink                      at most 60 ps
+================================================  ==============
+
+The trim holds each group within 8 ps on placement estimates; extraction
+moves the groups by up to about 15 ps, which the 25 ps design value allows
+for. ``hclk`` has one tree over its 697 registers and no gates.
+
 4 Units and Pipeline
 ====================
 
@@ -329,4 +376,8 @@ Script                           Target
 ``scripts/refill_bound.py``      at most six core cycles from a miss to the next tap read
 ``scripts/shift_sim.py``         a shift through every scan chain
 ``scripts/xprop_sim.py``         no control output unknown after reset
+``scripts/clock_report.tcl``     clock tree design values of section 3.1 at TT and SS
+``scripts/check_lef.tcl``        abstract pins against the database and the pin order
+``scripts/compare_slacks.py``    hand-off SDC slacks within 1 ps of the block's own
+``scripts/parent_summary.py``    flat timing at a parent, and a hold margin of at least 5 ps
 ===============================  ====================================================================

@@ -12,7 +12,7 @@ record of its own where one was written. Timing is at SS in ``func`` with
 clocks. Cells are placed instances without fill and taps unless noted.
 From run 6 on, WNS and hold give the figures after placement, after the
 clock tree and last on the global-route estimate (run 6) or from the whole
-sign-off run (runs 7, 9 and 10), where hold is the worst of SS and FF. DRC
+sign-off run (runs 7, 9, 10 and 13) or the routed database (run 12), where hold is the worst of SS and FF. DRC
 is the detailed router's count, and for sign-off runs also the number of
 deck rules that stock blocks do not break. Flow commit is the commit of
 the scripts that the run used.
@@ -31,13 +31,19 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 9    5be4a2e     36a7d45      whole sign-off, FAIL         not kept; +1.0; +17.7  0; 0; 0   +10.0; +0.2  0         0; 0 rules  52,945        signoff_9.rst
 10   5be4a2e     14cbb9a      whole sign-off, PASS         +0.5; +0.4; +15.7      0; 0; 0   +10.0; +0.7  0         0; 0 rules  53,195        signoff_10.rst
 11   5be4a2e     14cbb9a+     ECO trial, stopped           n/a                    n/a       n/a          n/a       n/a         53,198        signoff_10.rst
+12   5be4a2e     13ee8cd      routing, not finished        +0.5; +0.5; +15.4      n/a       +14.8; +0.3  0         0; n/a      n/a           signoff_13.rst
+13   5be4a2e     1a4211c      whole sign-off, PASS         +0.5; +0.5; +14.7      0; 0; 0   +9.9; +6.6   0         0; 0 rules  53,227        signoff_13.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
 next one, while the warp and variance stages were being restructured. Run 5
 was made on a copy of run 4's placed database, and its detailed routing was stopped at 80% of the first pass with 26,943 violations.
 Run 11 used run 10's routed database and a scratch copy of ``flow/eco.tcl``
-with a 5 ps hold margin.
+with a 5 ps hold margin. Run 12 tried the new clock tree with a 15 ps hold
+margin at the tree and global route and was stopped after routing, since
+that margin took 2,328 hold buffers; its routed figures were read on
+parasitics extracted outside the flow. Run 13 built the routed database at
+flow commit c2b4f05 and its ECO, finish and views at 1a4211c.
 
 RTL Freeze
 ==========
