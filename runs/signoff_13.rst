@@ -143,7 +143,13 @@ Port registers from the mean, SS           28.0 ps              24.7 ps
   (setup, FF) away from the block's own constraints, over the 1 ps limit,
   because it resolves the port delays against one reference register for
   both corners. It is listed in ``signoff/pending``.
-- DRC was drawn by the sign-off command on its default sample of 47 of the
-  die's 234 windows; the further seeds that would draw every window were
-  not run in this session.
+- DRC was drawn by the whole run on its default sample of 47 of the die's
+  234 windows. Four further runs, ``signoff run signoff/nacrite.toml --only
+  drc --seed N -j 2`` with N = 1 to 4, each with its own ``--out``, were
+  made on run 13's layout after the record above. Seeds 1 and 4 passed.
+  Seeds 2 and 3 failed on rule M7.W.2 (maximum horizontal width of M7,
+  640 nm), 21 markers each, at x 166.2 to 171.3 um near y 58 and y 78 um,
+  over the east SRAM bank (``u_src1_odd``), a rule that stock blocks do not
+  break. The cause was not found and the flow is not fixed; every window
+  has not been drawn.
 - ``make signoff`` was not repeated from a clean clone of this commit.

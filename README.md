@@ -77,6 +77,11 @@ Open and weak points:
   windows. Further seeds were enumerated on run 10's layout only (41 seeds
   drew 167 windows, none of the windows that lie wholly on the macros), and
   the runs that would draw every window of run 13's layout were not made.
+  Two of four further seeds on run 13's layout (2 and 3) failed on M7.W.2,
+  the maximum horizontal width of M7, with 21 markers each over the east
+  SRAM bank (x 166 to 171 um), a rule that stock blocks do not break. Its
+  cause is not found and not fixed (`runs/signoff_13.rst`, section 6), so
+  the block is signed off only on the command's default DRC sample.
   The macros have no layout, so DRC and LVS see only their LEF pins.
 - `make check-sdc` fails: the hand-off SDC reads port paths up to 2.0 ps
   away from the block's own constraints (limit 1 ps), because it resolves
