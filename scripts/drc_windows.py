@@ -4,13 +4,14 @@
 #
 # Each folder is the --out of one `signoff run --only drc --seed N`. The
 # command writes the layout of each drawn window to drc/windowK.gds; the
-# window is found as the bounding box of the smallest layer extent in that
-# clip, then numbered row by row on the die's grid of windows.
+# window is found from the extents of the clip's populous layers (see
+# window_index), then numbered row by row on the die's grid of windows.
 
 import argparse
 import glob
 import os
 import re
+import statistics
 import sys
 
 import klayout.db as db
@@ -20,20 +21,21 @@ def window_index(path, width, height, columns, rows):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    best = None
+    # A clip holds whole shapes that touch its window, so a layer's extent
+    # overshoots the window where a long shape crosses its edge, and a few
+    # cells can lie apart from the rest. The median of the centres of the
+    # populous layers' extents falls inside the window.
+    centres = []
     for layer in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(layer))
-        if region.count() < 5 or region.bbox() == top.bbox():
+        if region.count() < 20 or region.bbox() == top.bbox():
             continue
         box = region.bbox()
-        area = box.width() * box.height()
-        if best is None or area < best[0]:
-            best = (area, box)
-    if best is None:
-        raise SystemExit(f"drc_windows: FAIL, no layer to place {path}")
-    box = best[1]
-    x = (box.left + box.right) / 2 * layout.dbu
-    y = (box.bottom + box.top) / 2 * layout.dbu
+        centres.append(((box.left + box.right) / 2 * layout.dbu, (box.bottom + box.top) / 2 * layout.dbu))
+    if len(centres) < 3:
+        raise SystemExit(f"drc_windows: FAIL, too few layers to place {path}")
+    x = statistics.median(centre[0] for centre in centres)
+    y = statistics.median(centre[1] for centre in centres)
     return int(y // (height / rows)) * columns + int(x // (width / columns))
 
 
@@ -53,6 +55,8 @@ def main():
         if not clips:
             raise SystemExit(f"drc_windows: FAIL, no window clips in {folder}")
         windows = sorted(window_index(clip, width, height, columns, rows) for clip in clips)
+        if len(set(windows)) != len(windows):
+            raise SystemExit(f"drc_windows: FAIL, two clips of {folder} fall in one window: {windows}")
         drawn[folder] = windows
         print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows: {' '.join(map(str, windows))}")
 
