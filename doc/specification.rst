@@ -52,9 +52,31 @@ and 0.41 at stage 3.
 The window refill rate depends on how far the warped point moves between
 hypotheses. The throughput is specified for a step of at most 1/4 pixel per
 hypothesis along the epipolar line in each view, and the sustained workload
-of the testbench runs at exactly that step. At one pixel per hypothesis every
-vector would miss in both views, and two serial refills of five cycles would
-take about 10 cycles a vector, which the block does not support.
+of the testbench runs at exactly that step. At one pixel per hypothesis
+nearly every vector misses in both views, and the two views refill one after
+the other.
+
+``make throughput`` runs the sustained workload (three stages in the
+proportion 3 : 4 : 8, core clock 0.9375 ns) at steps of 1/4, 1/2 and 1 pixel
+per hypothesis and reports the cycles per vector, each stage's figure, the
+640 x 480 frame rate (35.56 M cycles at 30 fps scaled by the measured rate)
+and the shares of the run's cycles spent in refill stalls and in tile fills.
+Its results, from the run named in ``runs/release_1.0.rst``, are below.
+
+==========  =============  =======  =======  =======  ==========  =============  ==========
+Step (px)   Cycles/vector  Stage 1  Stage 2  Stage 3  640x480     Refill stalls  Tile fills
+==========  =============  =======  =======  =======  ==========  =============  ==========
+1/4         3.70           3.83     3.70     3.64     62.6 fps    32.5%          13.0%
+1/2         5.29           5.24     5.81     5.06     43.8 fps    52.8%          9.1%
+1           8.33           6.20     8.57     9.02     27.8 fps    70.1%          5.8%
+==========  =============  =======  =======  =======  ==========  =============  ==========
+
+The supported step of 1/4 pixel meets 30 fps with a margin of 2.1 times. A
+step of 1/2 pixel also meets it. A step of 1 pixel gives 27.8 fps, below
+30 fps: that is a stated limit of this release, not a failure of it, since
+the throughput is specified at 1/4 pixel only. Refill stalls grow with the
+step because more vectors miss the window and the two views refill one after
+the other; tile fills fall in share only because the run grows longer.
 
 2 Interfaces
 ============
