@@ -22,18 +22,20 @@ a layout names its run. Run 13 is the signed-off run (``runs/signoff_13.rst``).
 
 The text views are committed in ``views/`` and are listed below.
 
-============================  ==========================================================================
-File                          Contents
-============================  ==========================================================================
-``views/nacrite.lef``         LEF abstract with the outline, signal pins, M9 supply pins and obstructions
-``views/nacrite_ss.lib``      Liberty timing model at SS (0.63 V, 100 C)
-``views/nacrite_ff.lib``      Liberty timing model at FF (0.77 V, 0 C)
-``views/nacrite_tt.lib``      Liberty timing model at TT (0.70 V, 25 C)
-``views/nacrite_func.sdc``    stand-alone constraints of the functional mode
-``views/nacrite_shift.sdc``   stand-alone constraints of scan shift
-``views/nacrite_chains.txt``  scan chains with their ports, clock, length, flop order and inversions,
-                              and the shift protocol
-============================  ==========================================================================
+==============================  ===========================================================================
+File                            Contents
+==============================  ===========================================================================
+``views/nacrite.lef``           LEF abstract with the outline, signal pins, M9 supply pins and obstructions
+``views/nacrite_ss.lib``        Liberty timing model at SS (0.63 V, 100 C)
+``views/nacrite_ff.lib``        Liberty timing model at FF (0.77 V, 0 C)
+``views/nacrite_tt.lib``        Liberty timing model at TT (0.70 V, 25 C)
+``views/nacrite_func_ss.sdc``   stand-alone constraints of the functional mode at SS
+``views/nacrite_func_ff.sdc``   stand-alone constraints of the functional mode at FF
+``views/nacrite_shift_ss.sdc``  stand-alone constraints of scan shift at SS
+``views/nacrite_shift_ff.sdc``  stand-alone constraints of scan shift at FF
+``views/nacrite_chains.txt``    scan chains with their ports, clock, length, flop order and inversions,
+                                and the shift protocol
+==============================  ===========================================================================
 
 The layout views are not committed. ``make handoff`` builds them from the
 final database in ``build/final/``, as listed below.
@@ -70,12 +72,20 @@ which a parent's clock tree builder can take as the insertion delay of the
 pin (section 3.1). Paths through the SRAM macros rest on the kit's
 typical-only macro views, so they are estimates at SS and FF.
 
-``views/nacrite_func.sdc`` and ``views/nacrite_shift.sdc`` hold the
-constraints that the block was signed off with, written from the final
-database with every port delay resolved to a number, so they read in any
-timing session without the sign-off tool's SDC procedures. They are the
-reference for the port budgets of section 3.2 and for flat timing of the block
-at the parent. Their sources are ``constraints/nacrite_func.sdc`` and
+``views/nacrite_func_ss.sdc``, ``views/nacrite_func_ff.sdc``,
+``views/nacrite_shift_ss.sdc`` and ``views/nacrite_shift_ff.sdc`` hold the
+constraints that the block was signed off with, one file a mode and corner,
+written from the final database with every port delay resolved to a number,
+so they read in any timing session without the sign-off tool's SDC
+procedures. The port delays count from the register whose clock arrives
+nearest the mean arrival of its clock, and that register differs between SS
+and FF; a file written with both corners loaded took one register for both
+and moved the port paths at FF by up to 2 ps, so each corner has its own
+file and is timed with it. ``make check-sdc`` times the final netlist and
+parasitics with each file and with the block's own constraints, one corner a
+session, and fails on a worst setup or hold slack more than 1 ps apart. They
+are the reference for the port budgets of section 3.2 and for flat timing of
+the block at the parent. Their sources are ``constraints/nacrite_func.sdc`` and
 ``constraints/nacrite_shift.sdc``, which both read
 ``constraints/nacrite_common.sdc``.
 

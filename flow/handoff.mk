@@ -4,6 +4,9 @@
 
 HANDOFF      := $(BUILD)/handoff
 MODES        := func shift
+# Hand-off constraints: one file a mode and corner, build name and short name
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/nacrite_$(mode)_$(corner).sdc))
+short_corner  = $(subst slow,ss,$(subst fast,ff,$(1)))
 CHECK_DIR    := $(BUILD)/checks
 PARENT       := $(CHECK_DIR)/parent
 REPORTS      := $(BUILD)/reports
@@ -13,14 +16,14 @@ COMMITTED := $(HANDOFF)/nacrite.lef:views/nacrite.lef \
              $(FINAL)/nacrite_slow.lib:views/nacrite_ss.lib \
              $(FINAL)/nacrite_fast.lib:views/nacrite_ff.lib \
              $(FINAL)/nacrite_typical.lib:views/nacrite_tt.lib \
-             $(HANDOFF)/nacrite_func.sdc:views/nacrite_func.sdc \
-             $(HANDOFF)/nacrite_shift.sdc:views/nacrite_shift.sdc \
+             $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+                 $(HANDOFF)/nacrite_$(mode)_$(corner).sdc:views/nacrite_$(mode)_$(call short_corner,$(corner)).sdc)) \
              $(HANDOFF)/nacrite_chains.txt:views/nacrite_chains.txt
 
 RELEASED := $(FINAL)/nacrite.gds $(FINAL)/nacrite.v $(FINAL)/nacrite.def \
             $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
 
-.PHONY: abstract constraints chains views-commit release-record \
+.PHONY: abstract constraints chains views-commit release-record release-reports \
         check-lef check-sdc check-chains check-parent
 
 # ------------------------------------------------------------------
@@ -46,31 +49,33 @@ $(BUILD)/stamps/constraints.sha256: $(FINAL)/nacrite.odb $(foreach corner,$(CORN
         flow/handoff_sdc.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(stamp)
 
+# One session a mode and corner (nacrite_func_slow.sdc and so on)
 $(HANDOFF)/nacrite_%.sdc: $(BUILD)/stamps/constraints.sha256
 	mkdir -p $(@D)
-	$(BACKEND_ENV) MODE=$* HANDOFF_SDC=$@ $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/constraints_$*.log 2>&1 \
+	$(BACKEND_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/constraints_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/constraints_$*.log; exit 1; }
 	grep "^handoff_sdc:" $(HANDOFF)/constraints_$*.log
 
-constraints: $(foreach mode,$(MODES),$(HANDOFF)/nacrite_$(mode).sdc)
+constraints: $(HANDOFF_SDCS)
 
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
-$(BUILD)/stamps/chains.sha256: $(FINAL)/nacrite.odb $(HANDOFF)/nacrite_shift.sdc flow/handoff_chains.tcl \
+$(BUILD)/stamps/chains.sha256: $(FINAL)/nacrite.odb $(HANDOFF)/nacrite_shift_slow.sdc flow/handoff_chains.tcl \
         $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(HANDOFF)/nacrite_chains.txt: $(BUILD)/stamps/chains.sha256
-	$(BACKEND_ENV) HANDOFF_CHAINS=$@ HANDOFF_SHIFT_SDC=$(HANDOFF)/nacrite_shift.sdc \
+	$(BACKEND_ENV) HANDOFF_CHAINS=$@ HANDOFF_SHIFT_SDC=$(HANDOFF)/nacrite_shift_slow.sdc \
 	    $(OPENROAD) flow/handoff_chains.tcl > $(HANDOFF)/chains.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/chains.log; exit 1; }
 	grep "^handoff_chains:" $(HANDOFF)/chains.log
 
 chains: $(HANDOFF)/nacrite_chains.txt
 
-.SECONDARY: $(foreach mode,$(MODES),$(HANDOFF)/nacrite_$(mode).sdc)
+.SECONDARY: $(HANDOFF_SDCS)
 
 # ------------------------------------------------------------------
 # Commit and release record
@@ -89,6 +94,24 @@ release-record: handoff
 	for file in $(RELEASED); do \
 	    printf '%-24s %10d  %s\n' $$(basename $$file) $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done | tee $(REPORTS)/release.txt
+
+# Report files of the release record: the 100 worst setup and hold paths a
+# path group at SS and FF in each mode, one session a mode and corner, and
+# the summaries of the last whole sign-off run (run make checks, signoff run
+# and make images first).
+RELEASE_DIR    ?= runs/release_1.0
+RELEASE_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/release/timing_$(mode)_$(corner).setup.rpt))
+
+$(BUILD)/release/timing_%.setup.rpt: $(FINAL)/nacrite.v $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) \
+        scripts/release_timing.tcl $(SDC_FILES)
+	mkdir -p $(@D)
+	$(BACKEND_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) RELEASE_TIMING=$(BUILD)/release/timing_$* \
+	    $(OPENROAD) scripts/release_timing.tcl > $(BUILD)/release/timing_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/release/timing_$*.log; exit 1; }
+	grep "^release_timing:" $(BUILD)/release/timing_$*.log
+
+release-reports: $(RELEASE_TIMING)
+	python3 scripts/release_reports.py --build $(BUILD) --signoff $(BUILD)/signoff/nacrite --out $(RELEASE_DIR)
 
 # ------------------------------------------------------------------
 # Abstract against the database and the pin order
@@ -115,10 +138,10 @@ $(CHECK_DIR)/sdc/block_%.txt: $(SDC_FILES) $(FINAL)/nacrite.v \
 	    SLACK_FIGURES=$@ $(OPENROAD) scripts/block_slacks.tcl > $(@D)/block_$*.log 2>&1 \
 	    || { tail -20 $(@D)/block_$*.log; exit 1; }
 
-$(CHECK_DIR)/sdc/handoff_%.txt: $(foreach mode,$(MODES),$(HANDOFF)/nacrite_$(mode).sdc) $(FINAL)/nacrite.v \
+$(CHECK_DIR)/sdc/handoff_%.txt: $(HANDOFF)/nacrite_%.sdc $(FINAL)/nacrite.v \
         $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/block_slacks.tcl
 	mkdir -p $(@D)
-	$(BACKEND_ENV) CORNER=$(word 2,$(subst _, ,$*)) SLACK_SDC=$(HANDOFF)/nacrite_$(word 1,$(subst _, ,$*)).sdc \
+	$(BACKEND_ENV) CORNER=$(word 2,$(subst _, ,$*)) SLACK_SDC=$(HANDOFF)/nacrite_$*.sdc \
 	    SLACK_FIGURES=$@ $(OPENROAD) scripts/block_slacks.tcl > $(@D)/handoff_$*.log 2>&1 \
 	    || { tail -20 $(@D)/handoff_$*.log; exit 1; }
 
@@ -139,19 +162,21 @@ check-chains: $(FINAL)/nacrite.v $(HANDOFF)/nacrite_chains.txt
 
 PARENT_VIEW_SLOW ?= views/nacrite_ss.lib
 PARENT_VIEW_FAST ?= views/nacrite_ff.lib
-PARENT_SDC       ?= views/nacrite_func.sdc
+PARENT_SDC_SLOW  ?= views/nacrite_func_ss.sdc
+PARENT_SDC_FAST  ?= views/nacrite_func_ff.sdc
 PARENT_ENV        = LIB_DIR=$(BUILD)/lib PARENT_NETLIST=$(PARENT)/nacrite_parent.v PARENT_SPEF=$(PARENT)/nacrite_parent.spef \
-                    PARENT_SDC=$(PARENT_SDC) BLOCK_NETLIST=$(FINAL)/nacrite.v
+                    BLOCK_NETLIST=$(FINAL)/nacrite.v
 
 $(PARENT)/nacrite_parent.v $(PARENT)/nacrite_parent.spef &: $(FINAL)/nacrite.v scripts/parent_netlist.py
 	mkdir -p $(PARENT)
 	python3 scripts/parent_netlist.py --netlist $< --out $(PARENT)/nacrite_parent.v --spef $(PARENT)/nacrite_parent.spef
 
 # One session a kind and corner: view_slow, flat_fast and so on
-$(PARENT)/%.txt: $(PARENT)/nacrite_parent.v $(PARENT_VIEW_SLOW) $(PARENT_VIEW_FAST) $(PARENT_SDC) \
+$(PARENT)/%.txt: $(PARENT)/nacrite_parent.v $(PARENT_VIEW_SLOW) $(PARENT_VIEW_FAST) $(PARENT_SDC_SLOW) $(PARENT_SDC_FAST) \
         $(FINAL)/nacrite.v $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/parent_timing.tcl
 	$(PARENT_ENV) PARENT_KIND=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    PARENT_VIEW=$(if $(filter %_slow,$*),$(PARENT_VIEW_SLOW),$(PARENT_VIEW_FAST)) \
+	    PARENT_SDC=$(if $(filter %_slow,$*),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
 	    BLOCK_SPEF=$(FINAL)/nacrite_$(word 2,$(subst _, ,$*)).spef PARENT_FIGURES=$@ PARENT_REPORT=$(PARENT)/$*.rpt \
 	    sta -no_init -exit scripts/parent_timing.tcl > $(PARENT)/$*.log 2>&1 \
 	    || { tail -20 $(PARENT)/$*.log; exit 1; }
@@ -177,7 +202,7 @@ $(SELFTEST)/pin_moved.lef: views/nacrite.lef
 	! cmp -s $< $@
 
 # Hand-off constraints whose clk hold uncertainty is 6 ps above the block's
-$(SELFTEST)/uncertainty.sdc: views/nacrite_func.sdc
+$(SELFTEST)/uncertainty.sdc: views/nacrite_func_ff.sdc
 	mkdir -p $(@D)
 	sed 's/^set_clock_uncertainty -hold 8.0000 clk$$/set_clock_uncertainty -hold 14.0000 clk/' $< > $@
 	! cmp -s $< $@

@@ -119,12 +119,20 @@ built     = "build/final/nacrite_typical.lib"
 committed = "views/nacrite_tt.lib"
 
 [[rebuilt]]
-built     = "build/handoff/nacrite_func.sdc"
-committed = "views/nacrite_func.sdc"
+built     = "build/handoff/nacrite_func_slow.sdc"
+committed = "views/nacrite_func_ss.sdc"
 
 [[rebuilt]]
-built     = "build/handoff/nacrite_shift.sdc"
-committed = "views/nacrite_shift.sdc"
+built     = "build/handoff/nacrite_func_fast.sdc"
+committed = "views/nacrite_func_ff.sdc"
+
+[[rebuilt]]
+built     = "build/handoff/nacrite_shift_slow.sdc"
+committed = "views/nacrite_shift_ss.sdc"
+
+[[rebuilt]]
+built     = "build/handoff/nacrite_shift_fast.sdc"
+committed = "views/nacrite_shift_ff.sdc"
 
 [[rebuilt]]
 built     = "build/handoff/nacrite_chains.txt"
