@@ -67,7 +67,12 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name built -existing
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+# The stack from an SRAM's M4 stripe (96 nm tall) to a 1.6 um M9 strap left
+# pads on M5 to M7 as wide as the strap and one cut tall: wrong-way shapes
+# that break the deck's maximum widths across the preferred direction (M5.W.2
+# 480 nm, M6.W.2 640 nm, M7.W.2 640 nm; 21 M7.W.2 markers over u_src1_odd in
+# DRC seeds 2 and 3 of run 13). Four cuts a crossing keep each pad near 0.4 um.
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_rows 1 -max_columns 4
 
 pdngen
 
