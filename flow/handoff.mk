@@ -23,7 +23,7 @@ COMMITTED := $(HANDOFF)/nacrite.lef:views/nacrite.lef \
 RELEASED := $(FINAL)/nacrite.gds $(FINAL)/nacrite.v $(FINAL)/nacrite.def \
             $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
 
-.PHONY: abstract constraints chains views-commit release-record release-reports \
+.PHONY: abstract constraints chains views-commit release-record release-reports drc-full-die \
         check-lef check-sdc check-chains check-parent
 
 # ------------------------------------------------------------------
@@ -112,6 +112,11 @@ $(BUILD)/release/timing_%.setup.rpt: $(FINAL)/nacrite.v $(foreach corner,$(CORNE
 
 release-reports: $(RELEASE_TIMING)
 	python3 scripts/release_reports.py --build $(BUILD) --signoff $(BUILD)/signoff/nacrite --out $(RELEASE_DIR)
+
+# The kit deck's M2 to M9 and V2 to V9 rules over the whole die, a report
+# beside the sign-off's sampled windows (scripts/drc_full_die.py)
+drc-full-die: $(FINAL)/nacrite.gds
+	python3 scripts/drc_full_die.py --gds $(FINAL)/nacrite.gds --out $(BUILD)/drc_full_die --threads 4
 
 # ------------------------------------------------------------------
 # Abstract against the database and the pin order

@@ -4,39 +4,51 @@
 #
 # Each folder is the --out of one `signoff run --only drc --seed N`. The
 # command writes the layout of each drawn window to drc/windowK.gds; the
-# window is found from the extents of the clip's populous layers (see
-# window_index), then numbered row by row on the die's grid of windows.
+# window is the one whose box, enlarged by the clip margin, holds every cut
+# of the clip (see window_index), then numbered row by row on the die's grid of windows.
 
 import argparse
 import glob
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
+
+
+# Cut layers V1 to V8 of the ASAP7 GDS map
+CUT_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+# The clip holds the shapes that touch its window enlarged by this margin
+MARGIN_UM = 0.6
 
 
 def window_index(path, width, height, columns, rows):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    # A clip holds whole shapes that touch its window, so a layer's extent
-    # overshoots the window where a long shape crosses its edge, and a few
-    # cells can lie apart from the rest. The median of the centres of the
-    # populous layers' extents falls inside the window.
-    centres = []
+    # A clip holds whole shapes that touch its window and margin, and the
+    # shapes of the tap cell nearest to it, which can lie well outside; a tap
+    # has no cut above V0. The cuts are smaller than the margin, so the window
+    # is the one whose enlarged box holds every cut of the clip.
+    box = db.DBox()
     for layer in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(layer))
-        if region.count() < 20 or region.bbox() == top.bbox():
-            continue
-        box = region.bbox()
-        centres.append(((box.left + box.right) / 2 * layout.dbu, (box.bottom + box.top) / 2 * layout.dbu))
-    if len(centres) < 3:
-        raise SystemExit(f"drc_windows: FAIL, too few layers to place {path}")
-    x = statistics.median(centre[0] for centre in centres)
-    y = statistics.median(centre[1] for centre in centres)
-    return int(y // (height / rows)) * columns + int(x // (width / columns))
+        if layout.get_info(layer).layer in CUT_LAYERS:
+            region = db.Region(top.begin_shapes_rec(layer))
+            if not region.is_empty():
+                box += region.bbox().to_dtype(layout.dbu)
+    if box.empty():
+        raise SystemExit(f"drc_windows: FAIL, no cut to place {path}")
+    pitch_x, pitch_y = width / columns, height / rows
+    holding = []
+    for row in range(rows):
+        for column in range(columns):
+            zone = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+            zone = zone.enlarged(MARGIN_UM + 0.05, MARGIN_UM + 0.05)
+            if zone.contains(box.p1) and zone.contains(box.p2):
+                holding.append(row * columns + column)
+    if len(holding) != 1:
+        raise SystemExit(f"drc_windows: FAIL, {len(holding)} windows hold the cuts of {path} ({box})")
+    return holding[0]
 
 
 def main():
