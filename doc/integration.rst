@@ -12,7 +12,8 @@ clock trees and its power grid inside. It runs on the core clock ``clk``
 (937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
 each other. The function, ports and registers are given in the interface
 datasheet and the design in the block specification. Every figure measured on
-a layout names its run. Run 13 is the signed-off run (``runs/signoff_13.rst``).
+a layout names its run. Run 15 is the signed-off run of release 1.0
+(``runs/signoff_15.rst``, ``runs/release_1.0.rst``).
 
 1 Views
 =======
@@ -102,7 +103,7 @@ extracted with the same rules.
 
 The north edge abuts the depth processor's stream switch. Its pins follow
 ``constraints/pin_order.txt`` and are frozen with the outline. The east and
-south edges carry no pins. The pin groups lie as below in run 13's abstract,
+south edges carry no pins. The pin groups lie as below in run 15's abstract,
 with x and y in um from the block's lower-left corner.
 
 ======================  ===========  ====  ======================  ==========
@@ -165,14 +166,14 @@ views are written without that driver.
 ======================================================  ==========================  ==========================
 Figure                                                  ``clk``                     ``hclk``
 ======================================================  ==========================  ==========================
-Mean clock arrival at the registers, SS                 run 13: 283.0 ps            run 13: 125.6 ps
-Mean clock arrival at the registers, TT                 run 13: 204.3 ps            run 13: 91.2 ps
-Mean clock arrival at the registers, FF                 run 13: 160.8 ps            run 13: 72.2 ps
-Largest distance of a port register from the mean, SS   run 13: 24.7 ps             run 13: 5.5 ps
+Mean clock arrival at the registers, SS                 run 15: 282.9 ps            run 15: 127.0 ps
+Mean clock arrival at the registers, TT                 run 15: 203.7 ps            run 15: 92.2 ps
+Mean clock arrival at the registers, FF                 run 15: 160.2 ps            run 15: 72.8 ps
+Largest distance of a port register from the mean, SS   run 15: 20.2 ps             run 15: 5.4 ps
 Limit of that distance, 5% of the period                47 ps                       125 ps
-Sign-off ``clock_skew_ns``                              run 13: 47.4 ps             not reported
-Insertion delay over every clock sink, TT and SS        run 13: 218.6, 303.7 ps     run 13: 98.1, 135.3 ps  
-Skew over every clock sink, TT and SS                   run 13: 46.9, 57.0 ps       run 13: 9.0, 11.0 ps    
+Sign-off ``clock_skew_ns``                              run 15: 38.6 ps             not reported
+Insertion delay over every clock sink, TT and SS        run 15: 218.4, 303.6 ps     run 15: 99.2, 137.0 ps  
+Skew over every clock sink, TT and SS                   run 15: 39.0, 50.4 ps       run 15: 8.6, 10.5 ps    
 ======================================================  ==========================  ==========================
 
 The figures over every clock sink come from ``scripts/clock_report.tcl`` on
@@ -226,16 +227,22 @@ SPEF.
 ============================================================  ==========================  ================================================
 Figure                                                        Value                       Measured by
 ============================================================  ==========================  ================================================
-Hold margin left inside the block, worst at SS and FF         run 13: 11.8, 6.6 ps        sign-off ``slack`` on the extracted layout
-Hold slack at the parent, flat less with the Liberty views    run 13: see below           parent-level flat timing check (``make checks``)
+Hold margin left inside the block, worst at SS and FF         run 15: 7.3, 7.0 ps         sign-off ``slack`` on the extracted layout
+Hold slack at the parent, flat less with the Liberty views    run 15: see below           parent-level flat timing check (``make checks``)
 ============================================================  ==========================  ================================================
 
-In run 13 flat timing read the block's internal hold within 0.1 ps of the
+In run 15 flat timing read the block's internal hold within 0.2 ps of the
 block alone at SS and FF, so the margin follows the 5 ps floor that the
 block keeps beyond its 8 ps uncertainty. It was put in by the
-routed-database ECO on extracted parasitics with an 8 ps margin. On the
-port paths the Liberty views read up to 16 ps more hold and 44 ps more
-setup than flat timing (``runs/signoff_13/parent_timing_*.txt``), because
+routed-database ECO on extracted parasitics with an 8 ps margin, and on
+one scan input (``scan_in[3]``) by a buffer from the ECO stage's change
+list, since the stage times port paths with both corners loaded and read
+that path at least 7 ps better at FF than sign-off does (``runs/signoff_15.rst``,
+section 3). The worst hold inside the block is on input and SRAM-input
+paths: 7.3 ps at SS from ``scan_in[11]``, 7.0 ps at FF into
+``u_src1_odd``'s write data. On the port paths the Liberty views read up to
+17 ps more hold and 45 ps more setup than flat timing
+(``runs/signoff_15/parent_timing_*.txt``), because
 ``write_timing_model`` puts no derate on the views' check arcs and gives
 each output one arc from the late path. The parent therefore signs off the
 block's port paths flat, with the netlist and the SPEF of section 1.2, and
@@ -250,7 +257,7 @@ uses the views for planning only.
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid
 is built by ``flow/pdn.tcl`` with the sizes of ``flow/settings.tcl``, as
 listed below. Positions are strap centres in um from the block's lower-left
-corner, with k counting from 0, and the counts are those of run 13's layout.
+corner, with k counting from 0, and the counts are those of run 15's layout.
 
 ======  ===========  ==========  ================  ====================================  ====================
 Layer   Direction    Width (um)  Pitch a net (um)  Centres (um)                          Count
@@ -268,7 +275,10 @@ The first M9 strap lies 2.0 um inside the core edge and the first M8 strap
 123.430 um and form the ``VDD`` and ``VSS`` pins of the abstract. The rails
 reach every M9 strap through a via stack of at most two cuts a layer, the M8
 straps join the M9 straps where they cross, and the SRAMs' M4 supply stripes
-join every M9 strap that crosses a macro.
+join the M9 straps that cross a macro through stacks of at most four cuts a
+layer (wider pads would break M5.W.2 and M7.W.2). A strap that overhangs a
+macro's edge gets no stack there, since pdngen centres the four cuts on the
+strap.
 
 4.2 Feed Points
 ---------------
@@ -300,11 +310,11 @@ below.
 ================================================  ==================================================
 Figure                                            Value
 ================================================  ==================================================
-Static drop of the block on ``VDD``               run 13: 1.59% (11.1 mV), worst at ``u_depth``
-Static drop of the block on ``VSS``               run 13: 1.50% (10.5 mV), worst at ``u_ref``
-Left to the parent on ``VDD``                     run 13: 1.41% (9.9 mV)
-Left to the parent on ``VSS``                     run 13: 1.50% (10.5 mV)
-Power on the sustained workload at TT             run 13: 52.8 mW, 34.6 mW of it in the macros
+Static drop of the block on ``VDD``               run 15: 1.83% (12.8 mV), worst at ``u_src0_even``
+Static drop of the block on ``VSS``               run 15: 1.70% (11.9 mV), worst at ``u_src1_even``
+Left to the parent on ``VDD``                     run 15: 1.17% (8.2 mV)
+Left to the parent on ``VSS``                     run 15: 1.30% (9.1 mV)
+Power on the sustained workload at TT             run 15: 52.8 mW, 34.6 mW of it in the macros
 Power that the grid is sized for                  60 mW (86 mA at 0.7 V)
 ================================================  ==================================================
 
@@ -391,18 +401,18 @@ has been simulated, and no capture patterns exist.
 6.2 Chains
 ----------
 
-The chains of run 13 are listed below. Each chain i runs from ``scan_in[i]``
+The chains of run 15 are listed below. Each chain i runs from ``scan_in[i]``
 to ``scan_out[i]``, and no chain crosses between the clocks, so none has a
 lockup latch.
 
 ====================  ======  ==========================================  ================================
 Chains                Clock   Flops a chain                               ``scan_out`` against ``scan_in``
 ====================  ======  ==========================================  ================================
-0 and 7               clk     run 13: 445                                 inverted
-1 to 6 and 8 to 13    clk     run 13: 446                                 not inverted
-14                    hclk    run 13: 348                                 not inverted
-15                    hclk    run 13: 349                                 inverted
-All 16                both    run 13: 6,939, 6,242 on clk, 697 on hclk
+0 and 7               clk     run 15: 445                                 inverted
+1 to 6 and 8 to 13    clk     run 15: 446                                 not inverted
+14                    hclk    run 15: 348                                 not inverted
+15                    hclk    run 15: 349                                 inverted
+All 16                both    run 15: 6,939, 6,242 on clk, 697 on hclk
 ====================  ======  ==========================================  ================================
 
 7 Known Limits
@@ -417,8 +427,8 @@ Limit                                                       Value
 ==========================================================  ==================================================
 Hypothesis step for the specified throughput                at most 1/4 pixel per hypothesis along the
                                                             epipolar line, in each view
-Sustained rate at that step, at most 7.72 cycles a vector   run 13: 3.70 cycles a vector, 62.6 fps
-Miss to the next tap read, at most 6 cycles                 run 13: 5 cycles (``scripts/refill_bound.py``)
+Sustained rate at that step, at most 7.72 cycles a vector   run 15: 3.70 cycles a vector, 62.6 fps
+Miss to the next tap read, at most 6 cycles                 run 15: 5 cycles (``scripts/refill_bound.py``)
 Window refills of the two views                             one after the other
 Tiles held for each view                                    one
 Fill beats a tile                                           832

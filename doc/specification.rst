@@ -344,7 +344,10 @@ Signals are routed on M2 to M7, clocks on M4 to M7, and the supply straps use
 M8 and M9. The standard-cell rails are M1 with M2 followpins, joined by via
 stacks to M9 straps running north-south, and M8 straps run east-west between
 the M9 straps. The macros' M4 supply stripes are joined by via stacks from
-the M9 straps that cross them. The block is fed from its M9 straps at the
+the M9 straps that cross them, four cuts a layer at each crossing, so that
+no pad on M5 to M8 is wider than those layers allow across their direction
+(M5.W.2 and M7.W.2); straps that overhang a macro's edge get no stack. The
+block is fed from its M9 straps at the
 parent's bump points, modelled as one feed point per rail every 50 um, 12 a
 rail (``signoff/nacrite.toml``, ``[power]``).
 

@@ -12,7 +12,7 @@ record of its own where one was written. Timing is at SS in ``func`` with
 clocks. Cells are placed instances without fill and taps unless noted.
 From run 6 on, WNS and hold give the figures after placement, after the
 clock tree and last on the global-route estimate (run 6) or from the whole
-sign-off run (runs 7, 9, 10 and 13) or the routed database (run 12), where hold is the worst of SS and FF. DRC
+sign-off run (runs 7, 9, 10, 13 and 15), ``make checks`` (run 14) or the routed database (run 12), where hold is the worst of SS and FF. DRC
 is the detailed router's count, and for sign-off runs also the number of
 deck rules that stock blocks do not break. Flow commit is the commit of
 the scripts that the run used.
@@ -33,6 +33,8 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 11   5be4a2e     14cbb9a+     ECO trial, stopped           n/a                    n/a       n/a          n/a       n/a         53,198        signoff_10.rst
 12   5be4a2e     13ee8cd      routing, not finished        +0.5; +0.5; +15.4      n/a       +14.8; +0.3  0         0; n/a      n/a           signoff_13.rst
 13   5be4a2e     1a4211c      whole sign-off, PASS         +0.5; +0.5; +14.7      0; 0; 0   +9.9; +6.6   0         0; 0 rules  53,227        signoff_13.rst
+14   5be4a2e     128dc5d      checks, FAIL (check-parent)  +0.5; +0.5; +8.8       n/a       +9.9; +0.7   0         n/a         53,237        signoff_15.rst
+15   5be4a2e     1b61d0e      whole sign-off, PASS         +0.5; +0.5; +8.8       0; 0; 0   +9.9; +7.0   0         0; 0 rules  53,238        signoff_15.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
@@ -44,6 +46,11 @@ margin at the tree and global route and was stopped after routing, since
 that margin took 2,328 hold buffers; its routed figures were read on
 parasitics extracted outside the flow. Run 13 built the routed database at
 flow commit c2b4f05 and its ECO, finish and views at 1a4211c.
+Run 14 rebuilt from the supply grid with the narrower SRAM via stacks; its
+``make checks`` stopped at ``check-parent`` (0.7 ps of hold at FF on a scan
+input), so its figures are those of ``make checks`` and no whole sign-off
+run was made on it. Run 15 is run 14's routed database with one more
+change in the ECO stage's list; its placement and tree reports equal run 13's.
 
 RTL Freeze
 ==========
