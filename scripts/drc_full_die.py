@@ -65,7 +65,9 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
     kit_deck = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/drc/asap7.lydrc"
-    out = pathlib.Path(args.out)
+    # The deck reads a relative report path from the GDS's folder
+    out = pathlib.Path(args.out).resolve()
+    args.gds = str(pathlib.Path(args.gds).resolve())
     out.mkdir(parents=True, exist_ok=True)
     for path in (kit_deck, pathlib.Path(args.gds)):
         if not path.is_file():

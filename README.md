@@ -6,60 +6,72 @@ SoC's multi-view depth processor, hardened as one flat block on ASAP7 at
 every pixel of a 16 x 16 reference tile it generates the stage's
 inverse-depth hypotheses, projects each one into two source views, samples
 both views bilinearly from a standard-cell window and returns an 8-channel
-variance cost vector. The block is signed off: the whole `signoff run
-signoff/nacrite.toml` on the routed GDS of run 13 gave SIGNOFF PASS
-(`runs/signoff_13.rst`), with a balanced `clk` tree and a hold margin for
-flat timing at the parent. The RTL, the north pin order and the outline are
-frozen. Release 1.0 is not declared yet (see Status).
+variance cost vector. This is release 1.0 (`runs/release_1.0.rst`): the
+whole `signoff run signoff/nacrite.toml` on the routed GDS of run 15 gave
+SIGNOFF PASS (`runs/signoff_15.rst`), and so did `signoff run --release`.
+The RTL, the north pin order and the outline are frozen. What is open is
+listed under Status, the repeat of `make signoff` from a clean clone first.
 
-<img src="runs/signoff_13/routed.png" width="480" alt="Routed nacrite: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
+<img src="runs/release_1.0/routed.png" width="480" alt="Routed nacrite, run 15: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
 
 ## Targets and results
 
-The figures below come from run 13 (`runs/signoff_13.rst`): RTL commit
-5be4a2e, flow commit 1a4211c (views committed at 0a45099), whose whole
-sign-off run (`signoff run signoff/nacrite.toml -j 8 --record`) gave SIGNOFF
-PASS with 29 checks passed and the others not applicable.
-`runs/signoff.csv` holds that run's recorded figures.
+The figures below come from run 15 (`runs/signoff_15.rst`): RTL commit
+5be4a2e, flow commit 1b61d0e (hand-off views committed in the same commit),
+whose whole sign-off run (`make signoff SIGNOFF_FLAGS=--record`, that is
+`signoff run signoff/nacrite.toml -j 8 --record`) gave SIGNOFF PASS with 29
+checks passed and the others not applicable. `runs/signoff.csv` holds that
+run's recorded figures; the release report files are in `runs/release_1.0/`.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 15) | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +14.7 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 5 ps for the parent (integration notes 3.3) | +11.8 ps at SS, +6.6 ps at FF | sign-off `slack`, `make check-parent` |
-| Shift mode at 100 MHz | slack >= 0 | setup +5,174 ps, hold +6.6 ps | sign-off `slack` |
-| Port registers from the mean clock arrival | at most 47 ps | 24.7 ps | sign-off `clocks` |
-| `clk` tree, every sink at SS | gated groups within 25 ps, skew at most 60 ps | -15.5 to +21.7 ps, 57.0 ps, mean insertion 303.7 ps | `make check-clock` |
-| Clock-pin slew at TT | at most 60 ps | 21.6 ps | sign-off `clocks` |
-| Static IR drop, 3 mW and 1.5 mW per macro | at most 3% per rail | 1.59% (11.1 mV on VDD) | sign-off `ir` |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +8.8 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 5 ps for the parent (integration notes 3.3) | +7.3 ps at SS, +7.0 ps at FF | sign-off `slack`, `make check-parent` |
+| Shift mode at 100 MHz | slack >= 0 | setup +5,173 ps, hold +7.0 ps | sign-off `slack` |
+| Port registers from the mean clock arrival | at most 47 ps | 20.2 ps | sign-off `clocks` |
+| `clk` tree, every sink at SS | gated groups within 25 ps, skew at most 60 ps | -11.9 to +18.9 ps, 50.4 ps, mean insertion 303.6 ps | `make check-clock` |
+| Clock-pin slew at TT | at most 60 ps | 23.1 ps | sign-off `clocks` |
+| Static IR drop, 3 mW and 1.5 mW per macro | at most 3% per rail | 1.83% (12.8 mV on VDD) | sign-off `ir` |
 | Power on the workload, TT | | 52.8 mW, 34.6 mW of it in the macros | sign-off `power` |
-| Cells | about 50,000 (ceiling 100,000) | 48,082 synthesized, 53,227 placed | sign-off `size`, `placement` |
+| Cells | about 50,000 (ceiling 100,000) | 48,082 synthesized, 53,238 placed | sign-off `size`, `placement` |
 | Issue interval over window hits | 2.0 cycles | 2.00 | bench `+test=hits` |
 | Frame rate, 640x480 | at least 30 fps (7.72 cycles a vector) | 3.70 cycles a vector, 62.6 fps | bench `+test=workload` |
-| Frame rate against hypothesis step | 30 fps at the supported 1/4 pixel | 62.6, 43.8 and 27.8 fps at 1/4, 1/2 and 1 pixel (1 pixel is a stated limit) | `make throughput` |
+| Frame rate against hypothesis step | 30 fps at the supported 1/4 pixel | 62.6, 43.8 and 27.8 fps at 1/4, 1/2 and 1 pixel (1 pixel is a stated limit) | `make throughput` (specification 1.1) |
 | Coverage | 90% of lines and branches | 100% and 99.6% | sign-off `coverage` |
 | Window refill bound | at most 6 cycles | 5 cycles | `scripts/refill_bound.py` |
 | SLVT share | at most 35% | 0.3% | `scripts/check_slvt.tcl` |
 | Scan | 16 chains, full scan | 16 chains of 348 to 446 flops, shift simulation passes | `scripts/shift_sim.py` |
 | Control outputs after reset | never unknown | known for 32 cycles after both resets | `scripts/xprop_sim.py` |
 | Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 55.6% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
-| Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl` |
+| Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl`, `make check-lef` |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations on the 47 windows drawn, 26,887 stock markers; LVS passes | sign-off `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations on the default sample and seeds 2 and 3 (47 windows each); LVS passes | sign-off `drc`, `lvs` |
+| Hand-off SDC against the block's constraints | within 1 ps | 0.000 ps at SS and FF in both modes | `make check-sdc` |
+
+The throughput row comes from `make throughput` (the bench at RTL 5be4a2e),
+whose table is in the specification, section 1.1.
 
 ## Status
 
 Closed:
 
 - The specification (`doc/specification.rst`), the interface datasheet
-  (`doc/interface.rst`) and the review table (`doc/design_review.rst`), with
-  every finding covered by a named test or run.
+  (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and
+  the review table (`doc/design_review.rst`), with every finding covered by
+  a named test or run.
 - The bit-exact model (`model/`), its generated cases (`tests/cases/`), the
   full-size RTL (`LANES` = 1) and the self-checking testbench (12 runs).
-- The flow from RTL to GDS (`make signoff`), with scan, clock trees, routing,
-  a routed-database ECO stage, fill, parasitics, timing views and GDS, and
-  the whole sign-off run on its result (run 13, SIGNOFF PASS), and the
-  hand-off views in `views/` (LEF, Liberty at SS, FF and TT, stand-alone SDC
-  for each mode, scan chain file).
+- The flow from RTL to GDS (`make signoff`), with scan, a balanced clock
+  tree, routing, a routed-database ECO stage with a change list, fill,
+  parasitics, timing views and GDS, and the whole sign-off run on its result
+  (run 15, SIGNOFF PASS; `signoff run --release` PASS).
+- The hand-off views in `views/` (LEF, Liberty at SS, FF and TT, a
+  stand-alone SDC for each mode and corner, the scan chain file), each
+  compared with its rebuilt copy by the sign-off run, and the project's
+  checks on them (`make checks`: LEF pins, hand-off SDC, chain file,
+  parent-level flat timing).
+- M7.W.2 over the SRAMs (run 13, seeds 2 and 3): the SRAM supply stacks
+  are narrowed in `flow/pdn.tcl`; seeds 2 and 3 pass on run 15.
 - RTL freeze: the RTL is frozen at commit 5be4a2e, and the north pin order
   and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um) with
   it (`runs/runs.rst`, interface datasheet section 1.1). After the freeze
@@ -70,33 +82,34 @@ Closed:
 
 Open and weak points:
 
-- Release 1.0 is not declared: `signoff run --release`, the release record
-  and a repeat of `make signoff` from a clean clone of the release commit
-  have not been run on run 13's layout.
-- The DRC deck ran on the command's default sample of 47 of the die's 234
-  windows. Further seeds were enumerated on run 10's layout only (41 seeds
-  drew 167 windows, none of the windows that lie wholly on the macros), and
-  the runs that would draw every window of run 13's layout were not made.
-  Two of four further seeds on run 13's layout (2 and 3) failed on M7.W.2,
-  the maximum horizontal width of M7, with 21 markers each over the east
-  SRAM bank (x 166 to 171 um), a rule that stock blocks do not break. Its
-  cause is not found and not fixed (`runs/signoff_13.rst`, section 6), so
-  the block is signed off only on the command's default DRC sample.
-  The macros have no layout, so DRC and LVS see only their LEF pins.
-- `make check-sdc` fails: the hand-off SDC reads port paths up to 2.0 ps
-  away from the block's own constraints (limit 1 ps), because it resolves
-  the port delays against one reference register for both corners. It is
-  listed in `signoff/pending`.
-- The Liberty views read port paths up to 44 ps more setup and 16 ps more
+- `make signoff` has not been repeated from a clean clone of the release
+  commit. A clean clone of commit 1701060 (run 14's views, the same flow but
+  for the ECO change list) rebuilt the placed and tree databases byte for
+  byte equal to run 14's; it had not finished when the release was
+  recorded (`runs/release_1.0.rst`).
+- DRC: the command draws 47 of the die's 234 windows a seed, weighted by
+  signal wires. Over 140 seeds it drew 207 windows; 27 (south edge, over the
+  SRAMs, die edges) were never drawn, and whole drc runs on run 15 were
+  made only for the default sample and seeds 2 and 3. `make drc-full-die`
+  runs the platform deck's M2 to M9 and V2 to V9 rules over the whole die
+  and finds only rules that the sign-off counts as broken by stock blocks
+  too; the front-end, V0, M1 and V1 rules were not run on the windows that
+  no seed drew (`runs/signoff_15.rst`, section 2). The macros have no
+  layout, so DRC and LVS see only their LEF pins.
+- The ECO stage times port paths with both corners loaded, so the input
+  delays count from one reference register for SS and FF; its hold margin
+  on port paths at FF is not the one that sign-off reads. Run 15 mended the
+  one path that fell under 5 ps (`scan_in[3]`) by the change list.
+- The narrower SRAM stacks dropped the stacks at the four M9 straps that
+  overhang a macro edge; the drop rose from 1.59% to 1.83% (limit 3%).
+- The Liberty views read port paths up to 45 ps more setup and 16 ps more
   hold than flat timing (`make check-parent`), because `write_timing_model`
   puts no derate on check arcs. Port paths must be signed off flat at the
   parent (integration notes, section 3.3).
-- The ungated `clk` registers alone spread over about 45 ps at SS, so the
-  skew over every sink (57.0 ps) is near its 60 ps design value although the
-  gated groups now lie within 25 ps of the ungated mean.
-- The setup endpoints of least slack are the variance unit's stage-3 trees
-  into the cost registers, 26 cells deep (`runs/signoff_13/setup_endpoints.rpt`);
-  a shallower tree needs an RTL change, and the RTL is frozen.
+- Setup margin is 8.8 ps at SS; the endpoints of least slack are the
+  interpolator and the variance unit's stage-3 trees into the cost
+  registers, 26 cells deep (`runs/signoff_13/setup_endpoints.rpt`); a
+  shallower tree needs an RTL change, and the RTL is frozen.
 - One mutant survives although the mutant bars pass: bit 26 of Booth digit
   8 in the warp's projection trees stuck at 1. That digit reads r1[16:15],
   which is 01 for every point inside range, so no input reaches it.
@@ -126,8 +139,10 @@ and runs the whole sign-off and the project's own checks (`make checks`).
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global_place`, `place` | `build/synth/nacrite.v`, `build/*.odb` |
 | `make scan`, `cts`, `route`, `eco`, `finish` | `build/scan.odb`, `cts.odb`, `routed.odb`, `eco.odb`, `final/nacrite.odb` |
-| `make handoff` | final DEF, netlist, SPEF at SS, FF and TT, Liberty, LEF and GDS in `build/final/`, abstract, SDC and chain file in `build/handoff/` |
+| `make handoff` | final DEF, netlist, SPEF at SS, FF and TT, Liberty, LEF and GDS in `build/final/`, abstract, SDC for each mode and corner and chain file in `build/handoff/` |
 | `make views-commit`, `release-record` | copy the rebuilt text views into `views/`; size and sha256 of GDS, netlist, DEF and SPEF |
+| `make release-reports` | the release record's report files in `runs/release_1.0/` (after `make signoff` and `make images`) |
+| `make drc-full-die` | the platform deck's M2 to M9 and V2 to V9 rules over the whole GDS, in `build/drc_full_die/` |
 | `make throughput` | cycles per vector and frame rate at hypothesis steps of 1/4, 1/2 and 1 pixel |
 | `make checks`, `check-final`, `check-selftest` | the project's own checks (shift, four-state, SLVT, refill, clock report, LEF pins, hand-off SDC, chain file, parent-level flat timing) and their failing cases |
 | `make signoff` | everything to GDS, the project's checks and the whole sign-off run in `build/signoff/nacrite/` (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`) |
@@ -146,7 +161,7 @@ and runs the whole sign-off and the project's own checks (`make checks`).
 | `tests/cases/` | generated test vectors (made by `model/gen_cases.py`) |
 | `constraints/` | SDC by mode and the pin order |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and report generators |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface datasheet and review table |
 | `runs/` | the table of runs and their records |
