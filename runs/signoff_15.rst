@@ -79,7 +79,7 @@ where it lies) with its M2 to M9 and V2 to V9 sections, 132 rules, over the
 whole GDS in about 14 minutes. The front-end sections, V0, M1 and V1 are
 left out: they check mostly the kit's cell layouts and the rails, and on
 run 13's GDS the M1 and V1 rules alone ran over an hour flat on the die,
-which was stopped. On run 15's GDS it found 24,804 markers in 12 rules
+which was stopped. On run 15's GDS it found 24,808 markers in 12 rules
 (``drc_full_die.txt``): M4.S.3, M4.S.4, M4.S.5, M5.S.5, M8.S.6, M8.S.8,
 M8.W.2, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2.
 Each of these rules appears among the markers that the command's drc check
