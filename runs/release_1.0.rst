@@ -99,18 +99,32 @@ higher, all of it in the macros' power beyond their Liberty
 4 Rebuild From a Clean Clone
 ============================
 
-``make signoff`` was not repeated from a clean clone of the release commit
-within this release's work, so the record check of the command (main
-figures within 2% of ``runs/signoff.csv``) has not been run on a clean
-rebuild of 1.0. A clean clone of commit 1701060, whose flow differs from
-the release's only in ``flow/eco_changes.txt``, was started with ``make
-signoff``; its placed and tree databases equal run 14's byte for byte
-(sha256 of ``placed.odb`` and ``cts.odb``). CLEAN_STATUS
+``make signoff`` was run from a clean clone (with an empty
+``build/``) in two parts, on one machine shared with other runs:
+
+- The clone was made at commit 1701060 (run 14's views; its flow differs
+  from the release's only in ``flow/eco_changes.txt``) and ``make signoff``
+  built synthesis to the routed database in 1 h 41 min (17:44 to 19:25).
+  ``placed.odb``, ``cts.odb`` and ``routed.odb`` equal run 14's and run 15's
+  byte for byte (sha256). It was stopped in the ECO stage.
+- The clone was then updated to commit e8c6b0d (release record; the flow
+  and views of 1b61d0e) and ``make signoff`` run again. The content stamps
+  reran the ECO stage (its change list had changed) and everything after
+  it, and took 55 min 18 s: ``eco.odb`` and ``final/nacrite.odb`` equal run
+  15's byte for byte, ``make checks`` passed (``check-sdc`` within
+  0.000 ps, ``check-parent`` 7.3 ps at SS and 7.0 ps at FF), and the whole
+  sign-off run ended ``SIGNOFF PASS nacrite: 30 passed; not applicable:
+  frozen, antenna, levels, faults``, with the record check (18 of 18
+  figures within 2% of ``runs/signoff.csv``).
+
+So ``make signoff`` from a clean clone repeats release 1.0, in about
+2 h 36 min of make time, but not in one run from one commit.
 
 5 Open at the Release
 =====================
 
-- The clean-clone repeat of section 4.
+- A clean-clone ``make signoff`` in one run of the release commit (section
+  4 made it in two parts).
 - DRC on every window: the command drew 47 windows for each of the runs
   made on run 15 (default sample, seeds 2 and 3); over 140 seeds it draws
   207 of the 234 windows and never 27. ``make drc-full-die`` ran the

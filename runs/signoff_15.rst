@@ -154,9 +154,8 @@ at SS is now ``u_interp.stage1_fy[0]_reg`` to ``int_q[39]_reg``.
 5 Reproduction
 ==============
 
-A clean clone of commit 1701060 (run 14's views; its flow differs from run
-15's only in ``flow/eco_changes.txt``) was started with ``make signoff``.
-Its placed and tree databases equal run 14's byte for byte (sha256 of
-``placed.odb`` and ``cts.odb``). Its later stages, and ``make signoff`` from
-a clean clone of run 15's commit, had not finished or been run when this
-record was written.
+A clean clone rebuilt run 15 byte for byte (placed, tree, routed, ECO and
+final databases, sha256) and its ``make signoff`` ended SIGNOFF PASS with
+the record check; it was built in two parts, from commit 1701060 to the
+routed database and from the release commit e8c6b0d on
+(``runs/release_1.0.rst``, section 4).

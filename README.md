@@ -10,7 +10,7 @@ variance cost vector. This is release 1.0 (`runs/release_1.0.rst`): the
 whole `signoff run signoff/nacrite.toml` on the routed GDS of run 15 gave
 SIGNOFF PASS (`runs/signoff_15.rst`), and so did `signoff run --release`.
 The RTL, the north pin order and the outline are frozen. What is open is
-listed under Status, the repeat of `make signoff` from a clean clone first.
+listed under Status.
 
 <img src="runs/release_1.0/routed.png" width="480" alt="Routed nacrite, run 15: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
 
@@ -82,11 +82,11 @@ Closed:
 
 Open and weak points:
 
-- `make signoff` has not been repeated from a clean clone of the release
-  commit. A clean clone of commit 1701060 (run 14's views, the same flow but
-  for the ECO change list) rebuilt the placed and tree databases byte for
-  byte equal to run 14's; it had not finished when the release was
-  recorded (`runs/release_1.0.rst`).
+- `make signoff` from a clean clone repeated release 1.0 byte for byte and
+  ended SIGNOFF PASS with the record check, but in two parts: from commit
+  1701060 (the same flow but for the ECO change list) to the routed
+  database, then from the release commit on (`runs/release_1.0.rst`,
+  section 4). One run from one commit has not been made.
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
   signal wires. Over 140 seeds it drew 207 windows; 27 (south edge, over the
   SRAMs, die edges) were never drawn, and whole drc runs on run 15 were
