@@ -99,32 +99,36 @@ higher, all of it in the macros' power beyond their Liberty
 4 Rebuild From a Clean Clone
 ============================
 
-``make signoff`` was run from a clean clone (with an empty
-``build/``) in two parts, on one machine shared with other runs:
+One run. A clean clone of commit 65261cb (the flow, constraints and views
+of the release, commit 1b61d0e; later commits change only records,
+documents and report scripts that no stage reads) was made with an empty
+``build/``, and ``make signoff`` was run once in it, wrapped in
+``/usr/bin/time -v``. It took 2 h 27 min 40 s of wall time (21:09:07 to
+23:36:47 UTC on 2026-12-23; 30,063 s of user time, 19.96 GB peak), on a
+machine of 15 cores that was also routing a second copy of the same build
+in the project's own checkout. The result:
 
-- The clone was made at commit 1701060 (run 14's views; its flow differs
-  from the release's only in ``flow/eco_changes.txt``) and ``make signoff``
-  built synthesis to the routed database in 1 h 41 min (17:44 to 19:25).
-  ``placed.odb``, ``cts.odb`` and ``routed.odb`` equal run 14's and run 15's
-  byte for byte (sha256). It was stopped in the ECO stage.
-- The clone was then updated to commit e8c6b0d (release record; the flow
-  and views of 1b61d0e) and ``make signoff`` run again. The content stamps
-  reran the ECO stage (its change list had changed) and everything after
-  it, and took 55 min 18 s: ``eco.odb`` and ``final/nacrite.odb`` equal run
-  15's byte for byte, ``make checks`` passed (``check-sdc`` within
-  0.000 ps, ``check-parent`` 7.3 ps at SS and 7.0 ps at FF), and the whole
-  sign-off run ended ``SIGNOFF PASS nacrite: 30 passed; not applicable:
-  frozen, antenna, levels, faults``, with the record check (18 of 18
-  figures within 2% of ``runs/signoff.csv``).
+- ``routed.odb``, ``eco.odb`` and ``final/nacrite.odb`` equal those of the
+  second copy byte for byte (sha256), and the sign-off's ``rebuilt`` check
+  found the nine committed views equal to the rebuilt ones;
+- ``make checks`` passed: ``check-sdc`` within 0.000 ps at all four mode
+  and corner pairs, ``check-parent`` 7.3 ps of block hold at SS and 7.0 ps
+  at FF, and the shift, four-state, SLVT, refill, clock and LEF checks;
+- the whole sign-off run ended ``SIGNOFF PASS nacrite: 30 passed; not
+  applicable: frozen, antenna, levels, faults``, the record check among
+  them (18 of 18 figures within 2% of ``runs/signoff.csv``).
 
-So ``make signoff`` from a clean clone repeats release 1.0, in about
-2 h 36 min of make time, but not in one run from one commit.
+The console lines of these results are in ``runs/release_1.0/clean_clone.txt``.
+
+Earlier, in two parts. Before that run, the same repeat had been made in
+two parts: from a clone at commit 1701060 (run 14's views; its flow
+differs only in ``flow/eco_changes.txt``) to the routed database in
+1 h 41 min, then, with the clone updated to commit e8c6b0d, from the ECO
+stage on in 55 min 18 s, with the same verdict and the same databases.
 
 5 Open at the Release
 =====================
 
-- A clean-clone ``make signoff`` in one run of the release commit (section
-  4 made it in two parts).
 - DRC on every window: the command drew 47 windows for each of the runs
   made on run 15 (default sample, seeds 2 and 3); over 140 seeds it draws
   207 of the 234 windows and never 27. ``make drc-full-die`` ran the

@@ -156,6 +156,6 @@ at SS is now ``u_interp.stage1_fy[0]_reg`` to ``int_q[39]_reg``.
 
 A clean clone rebuilt run 15 byte for byte (placed, tree, routed, ECO and
 final databases, sha256) and its ``make signoff`` ended SIGNOFF PASS with
-the record check; it was built in two parts, from commit 1701060 to the
-routed database and from the release commit e8c6b0d on
-(``runs/release_1.0.rst``, section 4).
+the record check: first in two parts (from commit 1701060 to the routed
+database, then from commit e8c6b0d on), then in one run of 2 h 27 min 40 s
+from a clean clone of commit 65261cb (``runs/release_1.0.rst``, section 4).

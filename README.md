@@ -72,6 +72,10 @@ Closed:
   parent-level flat timing).
 - M7.W.2 over the SRAMs (run 13, seeds 2 and 3): the SRAM supply stacks
   are narrowed in `flow/pdn.tcl`; seeds 2 and 3 pass on run 15.
+- Reproduction: `make signoff` in a clean clone of commit 65261cb (the
+  release's flow and views), one run of 2 h 27 min 40 s, rebuilt the
+  release's databases byte for byte and ended SIGNOFF PASS with the record
+  check (`runs/release_1.0.rst`, section 4).
 - RTL freeze: the RTL is frozen at commit 5be4a2e, and the north pin order
   and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um) with
   it (`runs/runs.rst`, interface datasheet section 1.1). After the freeze
@@ -82,11 +86,6 @@ Closed:
 
 Open and weak points:
 
-- `make signoff` from a clean clone repeated release 1.0 byte for byte and
-  ended SIGNOFF PASS with the record check, but in two parts: from commit
-  1701060 (the same flow but for the ECO change list) to the routed
-  database, then from the release commit on (`runs/release_1.0.rst`,
-  section 4). One run from one commit has not been made.
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
   signal wires. Over 140 seeds it drew 207 windows; 27 (south edge, over the
   SRAMs, die edges) were never drawn, and whole drc runs on run 15 were
