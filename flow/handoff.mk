@@ -23,7 +23,7 @@ COMMITTED := $(HANDOFF)/nacrite.lef:views/nacrite.lef \
 RELEASED := $(FINAL)/nacrite.gds $(FINAL)/nacrite.v $(FINAL)/nacrite.def \
             $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
 
-.PHONY: abstract constraints chains views-commit release-record release-reports drc-full-die \
+.PHONY: abstract constraints chains views-commit release-record release-reports drc-full-die drc-undrawn drc-undrawn-selftest \
         check-lef check-sdc check-chains check-parent
 
 # ------------------------------------------------------------------
@@ -117,6 +117,28 @@ release-reports: $(RELEASE_TIMING)
 # beside the sign-off's sampled windows (scripts/drc_full_die.py)
 drc-full-die: $(FINAL)/nacrite.gds
 	python3 scripts/drc_full_die.py --gds $(FINAL)/nacrite.gds --out $(BUILD)/drc_full_die --threads 4
+
+# The whole deck on the windows that no sampled drc run draws; the stock rules
+# are those of the markers that the whole sign-off run's drc did not judge
+DRC_WINDOWS ?= runs/signoff_15/drc_windows.txt
+DRC_STOCK   ?= $(BUILD)/signoff/nacrite
+drc-undrawn: $(FINAL)/nacrite.gds
+	python3 scripts/drc_undrawn.py --gds $(FINAL)/nacrite.gds --windows $(DRC_WINDOWS) \
+	    --die 174.042 125.550 --grid 18 13 --stock $(DRC_STOCK) --out $(BUILD)/drc_undrawn --threads 4
+
+# Its failing case: a 10 nm wide M3 box (the deck's M3 width rule wants
+# 18 nm) in the middle of window 0, checked on that window alone
+drc-undrawn-selftest: $(FINAL)/nacrite.gds
+	mkdir -p $(BUILD)/selftest/drc_undrawn
+	python3 scripts/inject_shape.py --gds $< --out $(BUILD)/selftest/drc_undrawn/bad.gds \
+	    --layer 30 0 --box 4.80 4.60 4.81 5.10
+	echo "never drawn: 1: 0" > $(BUILD)/selftest/drc_undrawn/windows.txt
+	if python3 scripts/drc_undrawn.py --gds $(BUILD)/selftest/drc_undrawn/bad.gds \
+	        --windows $(BUILD)/selftest/drc_undrawn/windows.txt --die 174.042 125.550 --grid 18 13 \
+	        --stock $(DRC_STOCK) --out $(BUILD)/selftest/drc_undrawn/out --threads 4 \
+	        > $(BUILD)/selftest/drc_undrawn/report.log; then cat $(BUILD)/selftest/drc_undrawn/report.log; exit 1; fi
+	grep "^drc_undrawn: FAIL, .*M3\\.W" $(BUILD)/selftest/drc_undrawn/report.log
+	@echo "drc-undrawn-selftest: PASS, the check rejected a GDS with a 10 nm M3 box in window 0"
 
 # ------------------------------------------------------------------
 # Abstract against the database and the pin order

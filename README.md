@@ -142,6 +142,7 @@ and runs the whole sign-off and the project's own checks (`make checks`).
 | `make views-commit`, `release-record` | copy the rebuilt text views into `views/`; size and sha256 of GDS, netlist, DEF and SPEF |
 | `make release-reports` | the release record's report files in `runs/release_1.0/` (after `make signoff` and `make images`) |
 | `make drc-full-die` | the platform deck's M2 to M9 and V2 to V9 rules over the whole GDS, in `build/drc_full_die/` |
+| `make drc-undrawn`, `drc-undrawn-selftest` | the platform deck, every section, on the windows that no sampled drc run drew (`DRC_WINDOWS`, after `make signoff`), in `build/drc_undrawn/`; its failing case |
 | `make throughput` | cycles per vector and frame rate at hypothesis steps of 1/4, 1/2 and 1 pixel |
 | `make checks`, `check-final`, `check-selftest` | the project's own checks (shift, four-state, SLVT, refill, clock report, LEF pins, hand-off SDC, chain file, parent-level flat timing) and their failing cases |
 | `make signoff` | everything to GDS, the project's checks and the whole sign-off run in `build/signoff/nacrite/` (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`) |
