@@ -9,6 +9,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -51,11 +52,30 @@ def window_index(path, width, height, columns, rows):
     return holding[0]
 
 
+def drc_result(folder):
+    """The drc check of a finished sign-off run, from its report.json."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise SystemExit(f"drc_windows: FAIL, no report.json in {folder} (run not finished)")
+    with open(path) as file:
+        report = json.load(file)
+    try:
+        drc = report["checks"]["drc"]
+        figures = drc["figures"]
+        odb = next(value for name, value in report["inputs"].items() if name.endswith(".odb"))
+        return (f"drc {drc['status']}, {figures['drc_violations']['value']} violations, "
+                f"{figures['drc_stock_markers']['value']} stock markers, {drc['seconds']:.0f} s, odb sha256 {odb[:16]}")
+    except (KeyError, StopIteration, TypeError) as error:
+        raise SystemExit(f"drc_windows: FAIL, no drc result in {path} ({error!r})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--cover", action="store_true", help="print the fewest runs, greedily, that draw the union")
+    parser.add_argument("--reports", action="store_true",
+                        help="add each run's drc verdict, markers, time and database from its report.json")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     width, height = args.die
@@ -71,6 +91,8 @@ def main():
             raise SystemExit(f"drc_windows: FAIL, two clips of {folder} fall in one window: {windows}")
         drawn[folder] = windows
         print(f"{os.path.basename(folder.rstrip('/'))}: {len(windows)} windows: {' '.join(map(str, windows))}")
+        if args.reports:
+            print(f"  {drc_result(folder)}")
 
     union = set().union(*map(set, drawn.values()))
     missing = sorted(set(range(columns * rows)) - union)
