@@ -120,7 +120,7 @@ drc-full-die: $(FINAL)/nacrite.gds
 
 # The whole deck on the windows that no sampled drc run draws; the stock rules
 # are those of the markers that the whole sign-off run's drc did not judge
-DRC_WINDOWS ?= runs/signoff_15/drc_windows.txt
+DRC_WINDOWS ?= runs/signoff_15/drc_runs.txt
 DRC_STOCK   ?= $(BUILD)/signoff/nacrite
 drc-undrawn: $(FINAL)/nacrite.gds
 	python3 scripts/drc_undrawn.py --gds $(FINAL)/nacrite.gds --windows $(DRC_WINDOWS) \

@@ -129,12 +129,13 @@ stage on in 55 min 18 s, with the same verdict and the same databases.
 5 Open at the Release
 =====================
 
-- DRC on every window: the command drew 47 windows for each of the runs
-  made on run 15 (default sample, seeds 2 and 3); over 140 seeds it draws
-  207 of the 234 windows and never 27. ``make drc-full-die`` ran the
-  platform deck's M2 to M9 and V2 to V9 rules over the whole die
-  (``runs/signoff_15.rst``, section 2); the front-end, V0, M1 and V1 rules
-  were not run on the 27 windows.
+- DRC on six windows: 63 whole drc runs of the command on run 15 (the
+  default sample and 62 seeds) passed with 0 violations and drew 228 of
+  the 234 windows (``runs/signoff_15.rst``, section 2). No seed drew
+  windows 8, 9, 28, 53, 216 and 233; there the project's ``make
+  drc-undrawn`` ran the platform deck, every section, and found markers
+  only in rules that the command counts as stock. That is the project's
+  check, not the sign-off's.
 - The ECO stage's port-path hold at FF reads one reference register for
   both corners (``runs/signoff_15.rst``, section 3).
 - The limits of the function stated in the specification and the

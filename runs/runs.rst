@@ -51,6 +51,9 @@ Run 14 rebuilt from the supply grid with the narrower SRAM via stacks; its
 input), so its figures are those of ``make checks`` and no whole sign-off
 run was made on it. Run 15 is run 14's routed database with one more
 change in the ECO stage's list; its placement and tree reports equal run 13's.
+Run 15's GDS was also checked by 62 more drc runs of the command, one seed
+each, and rebuilt from a clean clone in one ``make signoff`` of 2 h 27 min
+(``signoff_15.rst``, sections 2 and 5).
 
 RTL Freeze
 ==========

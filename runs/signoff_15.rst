@@ -67,25 +67,58 @@ never drawn: 0, 1, 4 to 9, 11 and 16 on the south edge, and 28, 53, 58, 70,
 83, 89, 107, 118, 136, 142, 154, 197, 205, 216, 217, 223 and 233, which lie
 over the SRAMs or along the die's edges, where there are few signal wires.
 
-Whole drc runs were made on run 15's GDS for the default sample and seeds 2
-and 3 only: at about 40 core-seconds a window, the 42 seeds that cover the
-207 windows would take some 22 core-hours. So the command has checked 47
-windows of run 15 for seed 0 and 47 each for seeds 2 and 3, not every
-window.
+Whole drc runs on run 15. The windows were then checked by whole runs of
+the command on run 15's GDS (final database sha256 cf6ff65f..., the same
+in every run's report):
 
-``make drc-full-die`` stands in for the rest on the layers that the flow
-draws above the cells' pins: it runs the platform's KLayout deck (read
-where it lies) with its M2 to M9 and V2 to V9 sections, 132 rules, over the
-whole GDS in about 14 minutes. The front-end sections, V0, M1 and V1 are
-left out: they check mostly the kit's cell layouts and the rails, and on
-run 13's GDS the M1 and V1 rules alone ran over an hour flat on the die,
-which was stopped. On run 15's GDS it found 24,808 markers in 12 rules
-(``drc_full_die.txt``): M4.S.3, M4.S.4, M4.S.5, M5.S.5, M8.S.6, M8.S.8,
-M8.W.2, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2.
-Each of these rules appears among the markers that the command's drc check
-counted, in run 13's seeds 1 to 4, as broken by stock blocks too. This is a
-report of the project's, not a sign-off: in the 27 windows that no seed
-drew, the front-end, V0, M1 and V1 rules were not run by anything.
+- the default sample of the whole sign-off run of the clean clone
+  (``runs/release_1.0.rst``, section 4) and the 42 seeds that covered the
+  207 windows on runs 10 and 13, each ``signoff run signoff/nacrite.toml
+  --only drc --seed N -j 2`` with its own ``--out``, six to seven at a
+  time, about 13 to 14 minutes each. 15 of the 42 drew one window
+  different from the one they drew on run 10's or 13's GDS, so the 43 runs
+  drew 207 windows again but not the same ones: window 58 was now drawn and
+  window 82 was not;
+- seeds 141 to 280, started on run 15's GDS and stopped once they had
+  written their clips (``drc_windows_enum.txt``, windows only): together
+  they drew 215 windows, among them 21 of the 27 that the 43 runs had
+  left;
+- whole runs of 20 of those seeds, a greedy cover of those 21 windows: 144, 146, 156, 160, 165, 167, 169, 170, 190, 194, 196, 209, 216,
+  220, 225, 232, 238, 240, 260 and 265. Eight of them were first stopped
+  when the disk filled (the enumerated seeds' export folders, 83 GB); their
+  folders were removed and the runs made again.
+
+``drc_runs.txt`` (``scripts/drc_windows.py --reports``) lists the 63 runs,
+the windows each drew and its result: all 63 passed the drc check with 0
+violations, with 24,025 to 27,248 markers in rules that the command counts
+as broken by stock blocks too (20 rules over the 63 runs). Together they
+drew 228 of the 234 windows. The 6 that no run drew are 8 and 9 on the
+south edge, 28 in the second row, 53 on the east edge, and 216 and 233 in
+the north-west and north-east corners. None of seeds 1 to 140 drew them on runs 10 and 13, nor any of
+seeds 141 to 280 on run 15.
+
+The six undrawn windows. ``make drc-undrawn`` (``scripts/drc_undrawn.py``)
+stands in for the command there: it clips each window with a 1 um margin
+from the GDS, flattens the clips into one cell and runs the platform's
+KLayout deck, every section (258 rules, as the command's drc reports), on
+it, then fails on any marker touching a window in a rule that the 63
+passed runs did not count as stock. On run 15 it passed: 1,643 markers in
+the six windows, all in 8 of those stock rules, none in a front-end, V0,
+M1 or V1 rule (``drc_undrawn.txt``, 1 min 30 s). Its failing case, ``make
+drc-undrawn-selftest``, puts a 10 nm wide M3 box in window 0 and sees
+``drc_undrawn: FAIL ... M3.W.1:1``. A first run of it on the 27 windows
+that runs 10 and 13 never drew also passed (7,111 markers, 12 stock
+rules). It is the project's check, not a sign-off: the macros are black
+boxes to it as to the command, and the stock rules are those that the
+command's runs showed, not its own list.
+
+``make drc-full-die`` runs the platform's deck with its M2 to M9 and V2 to
+V9 sections over the whole GDS in about 14 minutes. On run 15's GDS it
+found 24,808 markers in 12 rules (``drc_full_die.txt``): M4.S.3, M4.S.4,
+M4.S.5, M5.S.5, M8.S.6, M8.S.8, M8.W.2, V2.M3.AUX.2, V4.M5.AUX.2,
+V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2, all of them among the stock rules
+of the command's runs. It runs the deck hierarchically, so its counts are
+per cell and not per placement; the rules found are the point.
 
 3 Run 14: Port Hold at FF
 =========================

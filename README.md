@@ -45,7 +45,7 @@ run's recorded figures; the release report files are in `runs/release_1.0/`.
 | Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 55.6% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl`, `make check-lef` |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations on the default sample and seeds 2 and 3 (47 windows each); LVS passes | sign-off `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in 63 drc runs on run 15 (default sample and 62 seeds, 228 of 234 windows); the other 6 windows pass `make drc-undrawn`; LVS passes | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
 | Hand-off SDC against the block's constraints | within 1 ps | 0.000 ps at SS and FF in both modes | `make check-sdc` |
 
 The throughput row comes from `make throughput` (the bench at RTL 5be4a2e),
@@ -87,14 +87,15 @@ Closed:
 Open and weak points:
 
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
-  signal wires. Over 140 seeds it drew 207 windows; 27 (south edge, over the
-  SRAMs, die edges) were never drawn, and whole drc runs on run 15 were
-  made only for the default sample and seeds 2 and 3. `make drc-full-die`
-  runs the platform deck's M2 to M9 and V2 to V9 rules over the whole die
-  and finds only rules that the sign-off counts as broken by stock blocks
-  too; the front-end, V0, M1 and V1 rules were not run on the windows that
-  no seed drew (`runs/signoff_15.rst`, section 2). The macros have no
-  layout, so DRC and LVS see only their LEF pins.
+  signal wires. 63 whole drc runs on run 15 (the default sample and 62
+  seeds) passed with 0 violations and drew 228 windows. None of seeds 1 to
+  280 drew the other six (8, 9, 28, 53, 216, 233; seeds 1 to 140 read on
+  runs 10 and 13, 141 to 280 on run 15). There the project's `make
+  drc-undrawn` runs the platform deck with every section and finds only
+  rules that the command counts as broken by stock blocks too
+  (`runs/signoff_15.rst`, section 2); that is the project's check, not a
+  sign-off. The macros have no layout, so DRC and LVS see only their LEF
+  pins.
 - The ECO stage times port paths with both corners loaded, so the input
   delays count from one reference register for SS and FF; its hold margin
   on port paths at FF is not the one that sign-off reads. Run 15 mended the
