@@ -12,7 +12,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
 KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: images scan cts route eco finish spef views gds handoff \
+.PHONY: images scan cts route eco eco-clock finish spef views gds handoff \
         check-shift check-xprop check-slvt check-refill check-clock checks check-selftest
 
 # ------------------------------------------------------------------
@@ -68,16 +68,63 @@ $(BUILD)/eco/routed_%.spef: $(BUILD)/stamps/eco_extract.sha256
 	$(BACKEND_ENV) CORNER=$* EXTRACT_DB=$(BUILD)/routed.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl \
 	    > $(BUILD)/eco/extract_$*.log 2>&1 || { tail -20 $(BUILD)/eco/extract_$*.log; exit 1; }
 
-$(BUILD)/stamps/eco.sha256: $(BUILD)/routed.odb $(foreach corner,$(CORNERS),$(BUILD)/eco/routed_$(corner).spef) \
-        flow/eco.tcl flow/eco_changes.txt $(COMMON_TCL) $(SDC_FILES) FORCE
+# Timing repairs, one corner a session: the steps in order, each replaying
+# the change lists of the steps before it (flow/eco_repair.tcl)
+ECO_STEPS   := slow fast slow_check
+ECO_LISTS   := $(foreach step,$(ECO_STEPS),$(BUILD)/eco/changes_$(step).txt)
+ECO_INPUTS  := $(BUILD)/routed.odb flow/eco_repair.tcl flow/eco_common.tcl flow/eco_changes.txt $(COMMON_TCL) $(SDC_FILES)
+
+$(BUILD)/stamps/eco_slow.sha256: $(ECO_INPUTS) $(BUILD)/eco/routed_slow.spef FORCE
+	$(stamp)
+$(BUILD)/stamps/eco_fast.sha256: $(ECO_INPUTS) $(BUILD)/eco/routed_fast.spef $(BUILD)/eco/changes_slow.txt FORCE
+	$(stamp)
+$(BUILD)/stamps/eco_slow_check.sha256: $(ECO_INPUTS) $(BUILD)/eco/routed_slow.spef $(BUILD)/eco/changes_slow.txt \
+        $(BUILD)/eco/changes_fast.txt FORCE
+	$(stamp)
+
+# The step's own list and figures; REPLAY is the lists of the steps before it
+$(BUILD)/eco/changes_slow.txt:       REPLAY :=
+$(BUILD)/eco/changes_fast.txt:       REPLAY := $(BUILD)/eco/changes_slow.txt
+$(BUILD)/eco/changes_slow_check.txt: REPLAY := $(BUILD)/eco/changes_slow.txt $(BUILD)/eco/changes_fast.txt
+
+$(BUILD)/eco/changes_%.txt: $(BUILD)/stamps/eco_%.sha256
+	$(BACKEND_ENV) ECO_STEP=$* ECO_REPLAY="$(REPLAY)" ECO_CHANGES=$@ ECO_FIGURES=$(BUILD)/eco/figures_$*.txt \
+	    ECO_SUMMARY=$(BUILD)/eco/summary_$*.txt $(OPENROAD) flow/eco_repair.tcl > $(BUILD)/eco/repair_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/repair_$*.log; exit 1; }
+	cat $(BUILD)/eco/summary_$*.txt
+
+$(BUILD)/stamps/eco.sha256: $(BUILD)/routed.odb $(ECO_LISTS) flow/eco.tcl flow/eco_common.tcl flow/eco_changes.txt \
+        $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sha256
-	$(BACKEND_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	$(BACKEND_ENV) ECO_STEPS="$(ECO_STEPS)" ECO_REPLAY="$(ECO_LISTS)" $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco.log; exit 1; }
 	cat $(BUILD)/reports/eco_summary.rpt
 
 eco: $(BUILD)/eco.odb
+
+# Clock reports at SS of the tree stage (placement estimates), the routed
+# database and the ECO database (both extracted), for the ECO's run record,
+# and the clock nets whose wires or rule differ between the routed and ECO
+# databases; a changed rule fails
+ECO_CLOCK := $(BUILD)/eco/clock
+eco-clock: $(BUILD)/eco.odb $(BUILD)/cts.odb $(BUILD)/eco/routed_slow.spef
+	mkdir -p $(ECO_CLOCK)
+	$(BACKEND_ENV) CORNER=slow EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(ECO_CLOCK)/eco_slow.spef $(OPENROAD) flow/extract.tcl \
+	    > $(ECO_CLOCK)/extract.log 2>&1 || { tail -20 $(ECO_CLOCK)/extract.log; exit 1; }
+	for stage in cts:estimate routed:$(BUILD)/eco/routed_slow.spef eco:$(ECO_CLOCK)/eco_slow.spef; do \
+	    $(BACKEND_ENV) CORNER=slow CLOCK_DB=$(BUILD)/$${stage%%:*}.odb CLOCK_SPEF=$${stage#*:} \
+	        CLOCK_REPORT=$(ECO_CLOCK)/clock_$${stage%%:*}.rpt $(OPENROAD) scripts/clock_report.tcl \
+	        > $(ECO_CLOCK)/clock_$${stage%%:*}.log 2>&1 || { tail -40 $(ECO_CLOCK)/clock_$${stage%%:*}.log; exit 1; }; \
+	    echo "== $${stage%%:*}"; grep -E "^clock |^clock_report" $(ECO_CLOCK)/clock_$${stage%%:*}.rpt; \
+	done
+	for stage in routed eco; do \
+	    CLOCK_WIRES_DB=$(BUILD)/$$stage.odb CLOCK_WIRES=$(ECO_CLOCK)/wires_$$stage.txt $(OPENROAD) scripts/clock_wires.tcl \
+	        > $(ECO_CLOCK)/wires_$$stage.log 2>&1 || { tail -20 $(ECO_CLOCK)/wires_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/compare_clock_wires.py --fail-on-rule $(ECO_CLOCK)/wires_routed.txt $(ECO_CLOCK)/wires_eco.txt \
+	    | tee $(ECO_CLOCK)/wires_compare.txt | tail -1
 
 # ------------------------------------------------------------------
 # Final database, netlist and abstract
@@ -97,6 +144,10 @@ finish: $(FINAL)/nacrite.odb
 # Parasitics and timing views, one corner a session
 # ------------------------------------------------------------------
 
+# The typical view serves power estimates at the parent. Its parasitics
+# equal the others', since the kit has one set of extraction rules.
+VIEW_CORNERS := $(CORNERS) typical
+
 $(BUILD)/stamps/extract.sha256: $(FINAL)/nacrite.odb flow/extract.tcl $(COMMON_TCL) FORCE
 	$(stamp)
 
@@ -104,24 +155,26 @@ $(FINAL)/nacrite_%.spef: $(BUILD)/stamps/extract.sha256
 	$(BACKEND_ENV) CORNER=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/extract_$*.log; exit 1; }
 
-$(BUILD)/stamps/views_%.sha256: $(FINAL)/nacrite_%.spef flow/views.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(BUILD)/stamps/views_%.sha256: $(FINAL)/nacrite_%.spef flow/views.tcl flow/view_liberty.py $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(stamp)
 
-$(FINAL)/nacrite_%.lib: $(BUILD)/stamps/views_%.sha256
+# Each corner's view and minimum-delay view, from one session
+$(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).lib): $(FINAL)/nacrite_%.lib: $(BUILD)/stamps/views_%.sha256
 	$(BACKEND_ENV) CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/views_$*.log; exit 1; }
+	grep "^views:" $(BUILD)/views_$*.log
 
-# The typical view serves power estimates at the parent. Its parasitics
-# equal the others', since the kit has one set of extraction rules.
-VIEW_CORNERS := $(CORNERS) typical
+$(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner)_min.lib): $(FINAL)/nacrite_%_min.lib: $(FINAL)/nacrite_%.lib
+	test -f $@
+
 
 # Pattern-rule files are kept, or make would delete them as intermediates
-.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/eco/routed_$(corner).spef) \
+.SECONDARY: $(foreach corner,$(CORNERS),$(BUILD)/eco/routed_$(corner).spef) $(ECO_LISTS) \
             $(foreach corner,$(VIEW_CORNERS),$(BUILD)/stamps/views_$(corner).sha256 \
-                $(FINAL)/nacrite_$(corner).spef $(FINAL)/nacrite_$(corner).lib)
+                $(FINAL)/nacrite_$(corner).spef $(FINAL)/nacrite_$(corner).lib $(FINAL)/nacrite_$(corner)_min.lib)
 
 spef:  $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).lib $(FINAL)/nacrite_$(corner)_min.lib)
 
 # ------------------------------------------------------------------
 # GDS
@@ -169,7 +222,8 @@ check-clock: $(FINAL)/nacrite.odb $(FINAL)/nacrite_typical.spef $(FINAL)/nacrite
 	    grep -E "^clock |^clock_report" $(BUILD)/reports/clock_$$corner.rpt; \
 	done
 
-checks: check-shift check-xprop check-slvt check-refill check-clock check-lef check-sdc check-chains check-parent
+checks: check-shift check-xprop check-slvt check-refill check-clock check-lef check-sdc check-chains check-parent \
+        check-eco-ports
 
 # ------------------------------------------------------------------
 # Check self-test
@@ -180,8 +234,10 @@ checks: check-shift check-xprop check-slvt check-refill check-clock check-lef ch
 # thirds SLVT, a tap fetch that starts its refill three cycles late, a
 # clock gate fed straight from the port, and from the hand-off views
 # (flow/handoff.mk) an abstract with a moved pin, constraints with a wider
-# hold uncertainty, a chain file with two flops swapped and block figures
-# with 1 ps of hold.
+# hold uncertainty, a chain file with two flops swapped, block figures
+# with 1 ps of hold, release 1.0's Liberty views, which read port paths
+# better than flat timing, ECO figures at FF with 2 ps less input hold, and
+# run 15's routed and ECO databases' clock wires, whose rules the ECO dropped.
 SELFTEST := $(BUILD)/selftest
 
 $(SELFTEST)/swapped_chains.txt: $(BUILD)/scan_chains.txt
@@ -252,6 +308,18 @@ check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELF
 	if python3 scripts/parent_summary.py --runs $(PARENT) --block $(SELFTEST)/block \
 	        --reports $(SELFTEST)/parent --corners fast > $(SELFTEST)/parent.log; then cat $(SELFTEST)/parent.log; exit 1; fi
 	grep "^parent_timing: FAIL, FF block hold" $(SELFTEST)/parent.log
+	mkdir -p $(SELFTEST)/parent_1.0/reports
+	if python3 scripts/parent_summary.py --views $(SELFTEST)/parent_1.0 --runs $(PARENT) --block $(CHECK_DIR)/sdc \
+	        --reports $(SELFTEST)/parent_1.0/reports --corners $(CORNERS) > $(SELFTEST)/parent_1.0.log; then \
+	    cat $(SELFTEST)/parent_1.0.log; exit 1; fi
+	grep -m 3 "^parent_timing: FAIL, .* optimistic by" $(SELFTEST)/parent_1.0.log
+	if python3 scripts/compare_slacks.py --tolerance 1.0 --label check_eco_ports --figures hold_inputs hold_outputs \
+	        -- func_fast=$(CHECK_DIR)/sdc/block_func_fast.txt:$(SELFTEST)/eco_figures_fast.txt > $(SELFTEST)/eco_ports.log; then \
+	    cat $(SELFTEST)/eco_ports.log; exit 1; fi
+	grep "^check_eco_ports: FAIL" $(SELFTEST)/eco_ports.log
+	if python3 scripts/compare_clock_wires.py --fail-on-rule tests/cases/clock_wires/routed_run15.txt \
+	        tests/cases/clock_wires/eco_run15.txt > $(SELFTEST)/clock_wires.log; then cat $(SELFTEST)/clock_wires.log; exit 1; fi
+	grep "^clock_wires: FAIL, .* rule changed on 62" $(SELFTEST)/clock_wires.log
 	@echo "check-selftest: PASS, every check rejected its bad input"
 
 # ------------------------------------------------------------------

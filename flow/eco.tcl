@@ -1,35 +1,24 @@
 # ------------------------------------------------------------------
-# eco.tcl  Change list, timing repair and reroute on the routed block
+# eco.tcl  Change lists replayed on the routed block, and its reroute
 # ------------------------------------------------------------------
 
+# The timing repairs run before this, one corner a session
+# (flow/eco_repair.tcl). This session replays the hand-made change list and
+# each repair's list on the routed database, legalizes the new and resized
+# cells, and routes again the nets that the changes touch. It reads no
+# timing.
+
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $backend_threads
 
 read_stage $build_dir/routed.odb
-set ::clock_tree_built 1
-read_constraints func
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set report_dir $build_dir/reports
+set eco_dir $build_dir/eco
 file mkdir $report_dir
-
-# Parasitics come from sessions of their own on the routed database, since
-# extraction here would drop the router's patches on untouched nets.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco/routed_$corner.spef
-}
-
-proc worst {kind} {
-    return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $kind]]]
-}
-
-set summary [open $report_dir/eco_summary.rpt w]
-puts $summary "before   setup [worst max]  hold [worst min]"
-
-# ------------------------------------------------------------------
-# Starting state
-# ------------------------------------------------------------------
 
 proc cell_state {} {
     set state [dict create]
@@ -40,12 +29,13 @@ proc cell_state {} {
 }
 
 set start [cell_state]
-set touched [dict create]
 
-proc touch {net} {
-    global touched
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+# Clock nets and their non-default rules as the tree stage left them
+set clock_rules [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set rule [$net getNonDefaultRule]
+        dict set clock_rules [$net getName] [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
     }
 }
 
@@ -53,97 +43,20 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -start_incremental
 
 # ------------------------------------------------------------------
-# Change list
+# Change lists
 # ------------------------------------------------------------------
-
-# One change a line, applied in order:
-#   add        INSTANCE MASTER X Y    (um, legalized afterwards)
-#   resize     INSTANCE MASTER
-#   remove     INSTANCE
-#   connect    INSTANCE PIN NET       (the net is made if it does not exist)
-#   disconnect INSTANCE PIN
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no instance $name"
-    }
-    return $inst
-}
-
-proc find_master {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "eco: no master $name"
-    }
-    return $master
-}
 
 set applied 0
-set file [open $eco_change_list]
-foreach line [split [read $file] \n] {
-    set line [string trim [regsub {#.*$} $line ""]]
-    if {$line eq ""} continue
-    set arguments [lassign $line change]
-    switch -- $change {
-        add {
-            lassign $arguments name master x y
-            set inst [odb::dbInst_create $block [find_master $master] $name]
-            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $inst setPlacementStatus PLACED
-        }
-        resize {
-            lassign $arguments name master
-            set inst [find_inst $name]
-            $inst swapMaster [find_master $master]
-            foreach iterm [$inst getITerms] {
-                touch [$iterm getNet]
-            }
-        }
-        remove {
-            set inst [find_inst [lindex $arguments 0]]
-            foreach iterm [$inst getITerms] {
-                touch [$iterm getNet]
-            }
-            odb::dbInst_destroy $inst
-        }
-        connect {
-            lassign $arguments name pin net_name
-            set iterm [[find_inst $name] findITerm $pin]
-            touch [$iterm getNet]
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $net_name]
-            }
-            $iterm disconnect
-            $iterm connect $net
-            touch $net
-        }
-        disconnect {
-            lassign $arguments name pin
-            set iterm [[find_inst $name] findITerm $pin]
-            touch [$iterm getNet]
-            $iterm disconnect
-        }
-        default {
-            error "eco: unknown change '$line'"
-        }
-    }
-    incr applied
+set lists [concat $eco_change_list $::env(ECO_REPLAY)]
+foreach path $lists {
+    set count [apply_changes $path]
+    puts "eco: $count changes from $path"
+    incr applied $count
 }
-close $file
 global_connect
-puts "eco: $applied changes from $eco_change_list"
 
-# ------------------------------------------------------------------
-# Timing repair
-# ------------------------------------------------------------------
-
-# The parasitics are the ones sign-off extracts. Hold keeps the margin that
-# flat timing at the parent takes from the block.
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-puts $summary "repaired setup [worst max]  hold [worst min]  (changed nets estimated)"
+# Nets that a change connects to, before neighbours are added
+set changed_nets [dict keys $touched]
 
 # Only new and resized cells move, so the rest keep their wires
 set locked {}
@@ -209,8 +122,11 @@ if {[file exists $report_dir/route_drc.rpt]} {
 
 # The cells beside a changed cell lose pin access where the new cell
 # abuts them, and the router then stops with DRT-1231 on their pins, so
-# their nets are routed again too
+# their nets are routed again too. Clock nets are not: the tree was built
+# and balanced on their wires, and a change that does not connect to a
+# clock net leaves its pins where they were.
 set neighbours 0
+set clock_neighbours 0
 set reach [expr {round(1.0 * $dbu)}]
 set changed_boxes {}
 foreach inst [$block getInsts] {
@@ -228,23 +144,15 @@ foreach inst [$block getInsts] {
             [$box yMax] < [$other yMin] || [$box yMin] > [$other yMax]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                touch $net
-                incr neighbours
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                incr clock_neighbours
+                continue
             }
+            touch $net
+            incr neighbours
         }
         break
-    }
-}
-
-# Routed back from the database, a clock net's non-default wires read as
-# too close to the rails at its pins, where the first router tapered them;
-# every such marker in run 13's ECO lay there. The rules are dropped, so the
-# router keeps the existing wires as they are and checks new ones at the
-# default spacing, which is what the sign-off deck checks.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
     }
 }
 
@@ -266,10 +174,40 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # untouched net next to a new cell. Its messages go to the OpenROAD logger,
 # which OpenSTA's log_begin does not capture, so each attempt is teed to a
 # file of its own. The nets at the reported pins lose their wires and the
-# router runs again. The last attempt routes every signal net again along
-# its guides.
+# router runs again. An attempt that ends with markers is followed by one
+# that routes again only the nets that the markers name.
+proc nets_of_markers {report} {
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend names $name
+            }
+        }
+    }
+    close $file
+    return [lsort -unique $names]
+}
+
+proc reroute {net reason} {
+    global rerouted
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return 0
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    touch $net
+    dict lappend rerouted [$net getName] $reason
+    return 1
+}
+
+set rerouted [dict create]
 set attempts {}
 set routed 0
+set markers 0
 for {set attempt 0} {$attempt < $eco_route_attempts && [dict size $touched] > 0} {incr attempt} {
     set log $report_dir/eco_route_$attempt.log
     utl::teeFileBegin $log
@@ -281,9 +219,25 @@ for {set attempt 0} {$attempt < $eco_route_attempts && [dict size $touched] > 0}
     } message]
     utl::teeFileEnd
     if {!$failed} {
-        lappend attempts "attempt $attempt routed"
-        set routed 1
-        break
+        set report [open $report_dir/eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $report]]
+        close $report
+        file copy -force $report_dir/eco_drc.rpt $report_dir/eco_drc_$attempt.rpt
+        if {$markers == 0} {
+            lappend attempts "attempt $attempt routed"
+            set routed 1
+            break
+        }
+        set again 0
+        foreach name [nets_of_markers $report_dir/eco_drc.rpt] {
+            incr again [reroute [$block findNet $name] "marker in attempt $attempt"]
+        }
+        lappend attempts "attempt $attempt ended with $markers markers, $again of their nets routed again"
+        puts "eco: attempt $attempt ended with $markers markers, $again nets routed again"
+        if {$again == 0} {
+            break
+        }
+        continue
     }
     set file [open $log]
     set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $file]]]
@@ -295,43 +249,52 @@ for {set attempt 0} {$attempt < $eco_route_attempts && [dict size $touched] > 0}
     foreach pin $pins {
         regexp {^Pin (.*)/([^/ ]+) does} $pin -> inst_name pin_name
         set net [[[find_inst $inst_name] findITerm $pin_name] getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[reroute $net "DRT-1231 in attempt $attempt"]} {
+            incr again
+            puts "eco: attempt $attempt stopped at $inst_name/$pin_name, [$net getName] is routed again"
         }
-        touch $net
-        incr again
-        puts "eco: attempt $attempt stopped at $inst_name/$pin_name, [$net getName] is routed again"
     }
     lappend attempts "attempt $attempt stopped with DRT-1231 at [llength $pins] pins, $again nets routed again"
-    if {$attempt == $eco_route_attempts - 2} {
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend attempts "every signal net routed again along its guides"
+}
+
+# ------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.rpt]
+
+set summary [open $report_dir/eco_summary.rpt w]
+puts $summary "Timing repairs, one corner a session (flow/eco_repair.tcl)"
+foreach step $::env(ECO_STEPS) {
+    puts $summary ""
+    puts $summary [exec cat $eco_dir/summary_$step.txt]
+}
+puts $summary ""
+puts $summary "Routing session (flow/eco.tcl)"
+puts $summary "changes applied        $applied from [llength $lists] lists"
+puts $summary "cells changed          $changed"
+puts $summary "nets routed again      [dict size $touched] ($neighbours beside changed cells, $marker_nets from the route stage's markers)"
+proc rule_name {net} {
+    set rule [$net getNonDefaultRule]
+    return [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+}
+set clock_routed {}
+foreach name [lsort [dict keys $touched]] {
+    if {[dict exists $clock_rules $name]} {
+        lappend clock_routed $name
     }
 }
-if {[dict size $touched] > 0 && !$routed} {
-    error "eco: detailed route still stopped after $eco_route_attempts attempts"
+puts $summary "clock nets routed again [llength $clock_routed] of [dict size $clock_rules] (clock pins beside changed cells left alone: $clock_neighbours)"
+foreach name $clock_routed {
+    if {[dict exists $rerouted $name]} {
+        set reason [join [dict get $rerouted $name] {, }]
+    } elseif {$name in $changed_nets} {
+        set reason "a change connects to it"
+    } else {
+        set reason "named by the route stage's markers"
+    }
+    puts $summary "  $name rule [rule_name [$block findNet $name]] (tree stage: [dict get $clock_rules $name]), $reason"
 }
-
-set markers 0
-if {$routed} {
-    set report [open $report_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-}
-set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.rpt]
-if {$markers > 0} {
-    puts $summary "router violations      $markers"
-    close $summary
-    error "eco: detailed route left $markers violations"
-}
-
-puts $summary "changes applied        $applied"
-puts $summary "cells changed          $changed"
-puts $summary "nets routed again      [dict size $touched]"
 foreach line $attempts {
     puts $summary "route $line"
 }
@@ -339,5 +302,14 @@ puts $summary "router violations      $markers"
 puts $summary "antenna nets           $antenna_nets"
 close $summary
 puts [exec cat $report_dir/eco_summary.rpt]
+
+if {[dict size $touched] > 0 && !$routed} {
+    error "eco: detailed route left $markers markers or stopped after $eco_route_attempts attempts"
+}
+foreach name $clock_routed {
+    if {[rule_name [$block findNet $name]] ne [dict get $clock_rules $name]} {
+        error "eco: clock net $name lost its rule [dict get $clock_rules $name]"
+    }
+}
 
 save_stage eco

@@ -25,6 +25,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--label", default="check_sdc")
+    parser.add_argument("--figures", nargs="+", default=list(FIGURES), choices=FIGURES,
+                        help="the figures compared, all by default")
     parser.add_argument("pairs", nargs="+", help="NAME=BLOCK_FIGURES:HANDOFF_FIGURES")
     arguments = parser.parse_args()
 
@@ -39,7 +41,7 @@ def main():
         except (OSError, ValueError) as error:
             print("%s: FAIL, %s" % (arguments.label, error))
             return 1
-        for figure in FIGURES:
+        for figure in arguments.figures:
             if figure not in reference or figure not in candidate:
                 problems.append("%s %s is missing" % (name, figure))
                 continue
@@ -64,8 +66,11 @@ def main():
     if problems:
         print("%s: FAIL, %s" % (arguments.label, "; ".join(problems)))
         return 1
-    print("%s: PASS, the hand-off SDC gives the block's own slacks within %.1f ps at %s (largest difference %.3f ps)"
-          % (arguments.label, arguments.tolerance, ", ".join(pair.partition("=")[0] for pair in arguments.pairs), worst))
+    what = ("the hand-off SDC gives the block's own slacks" if arguments.figures == list(FIGURES)
+            else "%s agree" % ", ".join(arguments.figures))
+    print("%s: PASS, %s within %.1f ps at %s (largest difference %.3f ps)"
+          % (arguments.label, what, arguments.tolerance, ", ".join(pair.partition("=")[0] for pair in arguments.pairs),
+             worst))
     return 0
 
 
