@@ -16,6 +16,9 @@ COMMITTED := $(HANDOFF)/nacrite.lef:views/nacrite.lef \
              $(FINAL)/nacrite_slow.lib:views/nacrite_ss.lib \
              $(FINAL)/nacrite_fast.lib:views/nacrite_ff.lib \
              $(FINAL)/nacrite_typical.lib:views/nacrite_tt.lib \
+             $(FINAL)/nacrite_slow_min.lib:views/nacrite_ss_min.lib \
+             $(FINAL)/nacrite_fast_min.lib:views/nacrite_ff_min.lib \
+             $(FINAL)/nacrite_typical_min.lib:views/nacrite_tt_min.lib \
              $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
                  $(HANDOFF)/nacrite_$(mode)_$(corner).sdc:views/nacrite_$(mode)_$(call short_corner,$(corner)).sdc)) \
              $(HANDOFF)/nacrite_chains.txt:views/nacrite_chains.txt
@@ -24,7 +27,7 @@ RELEASED := $(FINAL)/nacrite.gds $(FINAL)/nacrite.v $(FINAL)/nacrite.def \
             $(foreach corner,$(VIEW_CORNERS),$(FINAL)/nacrite_$(corner).spef)
 
 .PHONY: abstract constraints chains views-commit release-record release-reports drc-full-die drc-undrawn drc-undrawn-selftest \
-        check-lef check-sdc check-chains check-parent
+        check-lef check-sdc check-chains check-parent check-eco-ports
 
 # ------------------------------------------------------------------
 # Abstract
@@ -177,6 +180,18 @@ check-sdc: $(foreach check,$(SDC_CHECKS),$(CHECK_DIR)/sdc/block_$(check).txt $(C
 	    $(foreach check,$(SDC_CHECKS),$(check)=$(CHECK_DIR)/sdc/block_$(check).txt:$(CHECK_DIR)/sdc/handoff_$(check).txt)
 
 # ------------------------------------------------------------------
+# The ECO stage's port-path hold at FF against the final block's
+# ------------------------------------------------------------------
+
+# The FF repair session of the ECO stage times the port paths with the
+# register that sign-off takes at FF; after its repair its figures must
+# give the final block's port-path hold at FF, as check-sdc and
+# check-parent time it, within 1 ps
+check-eco-ports: $(BUILD)/eco/changes_fast.txt $(CHECK_DIR)/sdc/block_func_fast.txt
+	python3 scripts/compare_slacks.py --tolerance 1.0 --label check_eco_ports --figures hold_inputs hold_outputs \
+	    -- func_fast=$(CHECK_DIR)/sdc/block_func_fast.txt:$(BUILD)/eco/figures_fast.txt
+
+# ------------------------------------------------------------------
 # Hand-off chain file against the final netlist
 # ------------------------------------------------------------------
 
@@ -189,20 +204,29 @@ check-chains: $(FINAL)/nacrite.v $(HANDOFF)/nacrite_chains.txt
 
 PARENT_VIEW_SLOW ?= views/nacrite_ss.lib
 PARENT_VIEW_FAST ?= views/nacrite_ff.lib
+PARENT_MIN_SLOW  ?= views/nacrite_ss_min.lib
+PARENT_MIN_FAST  ?= views/nacrite_ff_min.lib
 PARENT_SDC_SLOW  ?= views/nacrite_func_ss.sdc
 PARENT_SDC_FAST  ?= views/nacrite_func_ff.sdc
-PARENT_ENV        = LIB_DIR=$(BUILD)/lib PARENT_NETLIST=$(PARENT)/nacrite_parent.v PARENT_SPEF=$(PARENT)/nacrite_parent.spef \
+PARENT_ENV        = LIB_DIR=$(BUILD)/lib PARENT_NETLIST=$(PARENT)/nacrite_parent.v \
                     BLOCK_NETLIST=$(FINAL)/nacrite.v
 
-$(PARENT)/nacrite_parent.v $(PARENT)/nacrite_parent.spef &: $(FINAL)/nacrite.v scripts/parent_netlist.py
+# The three corners' SPEF files are extracted with the kit's one set of rules
+# and hold the same capacitances, so the parent's nets take the slow one's
+$(PARENT)/nacrite_parent.v $(PARENT)/nacrite_parent.spef $(PARENT)/nacrite_parent_flat.spef &: $(FINAL)/nacrite.v \
+        $(FINAL)/nacrite_slow.spef scripts/parent_netlist.py
 	mkdir -p $(PARENT)
-	python3 scripts/parent_netlist.py --netlist $< --out $(PARENT)/nacrite_parent.v --spef $(PARENT)/nacrite_parent.spef
+	python3 scripts/parent_netlist.py --netlist $< --block-spef $(FINAL)/nacrite_slow.spef \
+	    --out $(PARENT)/nacrite_parent.v --spef $(PARENT)/nacrite_parent.spef --flat-spef $(PARENT)/nacrite_parent_flat.spef
 
 # One session a kind and corner: view_slow, flat_fast and so on
-$(PARENT)/%.txt: $(PARENT)/nacrite_parent.v $(PARENT_VIEW_SLOW) $(PARENT_VIEW_FAST) $(PARENT_SDC_SLOW) $(PARENT_SDC_FAST) \
+$(PARENT)/%.txt: $(PARENT)/nacrite_parent.v $(PARENT_VIEW_SLOW) $(PARENT_VIEW_FAST) $(PARENT_MIN_SLOW) $(PARENT_MIN_FAST) \
+        $(PARENT_SDC_SLOW) $(PARENT_SDC_FAST) \
         $(FINAL)/nacrite.v $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/parent_timing.tcl
 	$(PARENT_ENV) PARENT_KIND=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    PARENT_SPEF=$(PARENT)/nacrite_parent$(if $(filter flat_%,$*),_flat).spef \
 	    PARENT_VIEW=$(if $(filter %_slow,$*),$(PARENT_VIEW_SLOW),$(PARENT_VIEW_FAST)) \
+	    PARENT_VIEW_MIN=$(if $(filter %_slow,$*),$(PARENT_MIN_SLOW),$(PARENT_MIN_FAST)) PARENT_PORTS=$(PARENT)/$*_ports.txt \
 	    PARENT_SDC=$(if $(filter %_slow,$*),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
 	    BLOCK_SPEF=$(FINAL)/nacrite_$(word 2,$(subst _, ,$*)).spef PARENT_FIGURES=$@ PARENT_REPORT=$(PARENT)/$*.rpt \
 	    sta -no_init -exit scripts/parent_timing.tcl > $(PARENT)/$*.log 2>&1 \
@@ -253,7 +277,29 @@ $(SELFTEST)/block/block_func_fast.txt: $(CHECK_DIR)/sdc/block_func_fast.txt
 	sed 's/^hold .*/hold 1.000/' $< > $@
 	! cmp -s $< $@
 
+# The parent check's failing case: release 1.0's views (views/ at commit
+# 419a7ff, copied into tests/cases/views_1.0/), written by write_timing_model
+# alone, timed as views of this release are and judged against this
+# release's flat runs. Each view serves both analyses, as it then did.
+OLD_VIEWS := tests/cases/views_1.0
+$(SELFTEST)/parent_1.0/view_%.txt: $(PARENT)/nacrite_parent.v $(OLD_VIEWS)/nacrite_ss.lib $(OLD_VIEWS)/nacrite_ff.lib \
+        $(PARENT_SDC_SLOW) $(PARENT_SDC_FAST) scripts/parent_timing.tcl
+	mkdir -p $(@D)
+	$(PARENT_ENV) PARENT_KIND=view CORNER=$* PARENT_SPEF=$(PARENT)/nacrite_parent.spef \
+	    PARENT_VIEW=$(OLD_VIEWS)/nacrite_$(call short_corner,$*).lib PARENT_VIEW_MIN=$(OLD_VIEWS)/nacrite_$(call short_corner,$*).lib \
+	    PARENT_PORTS=$(@D)/view_$*_ports.txt PARENT_SDC=$(if $(filter slow,$*),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
+	    BLOCK_SPEF=$(FINAL)/nacrite_$*.spef PARENT_FIGURES=$@ PARENT_REPORT=$(@D)/view_$*.rpt \
+	    sta -no_init -exit scripts/parent_timing.tcl > $(@D)/view_$*.log 2>&1 \
+	    || { tail -20 $(@D)/view_$*.log; exit 1; }
+
+# ECO figures at FF whose input-path hold is 2 ps under the stage's own
+$(SELFTEST)/eco_figures_fast.txt: $(BUILD)/eco/changes_fast.txt
+	mkdir -p $(@D)
+	awk '$$1 == "hold_inputs" {$$2 = sprintf("%.3f", $$2 - 2)} {print}' $(BUILD)/eco/figures_fast.txt > $@
+	! cmp -s $(BUILD)/eco/figures_fast.txt $@
+
 # The recipe that expects each FAIL line is check-selftest's, in backend.mk
 check-selftest: $(SELFTEST)/pin_moved.lef $(SELFTEST)/sdc/handoff_func_fast.txt $(CHECK_DIR)/sdc/block_func_fast.txt \
                 $(SELFTEST)/swapped_handoff_chains.txt $(SELFTEST)/block/block_func_fast.txt $(PARENT)/view_fast.txt \
-                $(PARENT)/flat_fast.txt
+                $(PARENT)/flat_fast.txt $(PARENT)/flat_slow.txt $(CHECK_DIR)/sdc/block_func_slow.txt \
+                $(foreach corner,$(CORNERS),$(SELFTEST)/parent_1.0/view_$(corner).txt) $(SELFTEST)/eco_figures_fast.txt

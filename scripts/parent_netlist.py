@@ -35,6 +35,39 @@ def block_ports(path, top):
     return ports
 
 
+def port_node_couplings(path):
+    """{port: fF} of the block's SPEF: the coupling capacitance on each port's
+    own node (the node named after the port). Read with read_spef -path at a
+    parent, the block's coupling capacitors on that node are left out, since
+    the node is then the instance's hierarchical pin, while the block's own
+    timing, and so its views, count them."""
+    scale = None
+    totals = {}
+    ports = set()
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*C_UNIT":
+                scale = float(words[1]) * {"FF": 1.0, "PF": 1e3, "NF": 1e6}[words[2].upper()]
+            elif words[0] == "*D_NET":
+                ports = set()
+                section = None
+            elif words[0] in ("*CONN", "*CAP", "*RES", "*END"):
+                section = words[0]
+            elif words[0] == "*P" and section == "*CONN":
+                ports.add(words[1])
+            elif section == "*CAP" and len(words) == 4:
+                for node in words[1:3]:
+                    if node in ports:
+                        if scale is None:
+                            raise ValueError("%s has no *C_UNIT before its nets" % path)
+                        totals[node] = totals.get(node, 0.0) + float(words[3]) * scale
+    return totals
+
+
 def clock_of(name):
     for prefix, clock in REGISTERED:
         if name.startswith(prefix):
@@ -48,11 +81,16 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--top", default="nacrite")
+    parser.add_argument("--block-spef", required=True,
+                        help="the block's SPEF, for the coupling capacitance on its port nodes")
+    parser.add_argument("--flat-spef", required=True,
+                        help="the parent's parasitics for flat timing, with that capacitance on its nets")
     arguments = parser.parse_args()
 
     try:
         ports = block_ports(arguments.netlist, arguments.top)
-    except OSError as error:
+        couplings = port_node_couplings(arguments.block_spef)
+    except (OSError, ValueError, KeyError) as error:
         print("parent_netlist: FAIL, %s" % error)
         return 1
     if not ports:
@@ -126,17 +164,24 @@ def main():
             "*T_UNIT 1 PS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
     spef += ["%s %s" % (bit, "I" if direction == "input" else "O")
              for direction, name, width in outer for bit in bits(name, width)]
-    for net, pins in nets:
-        spef += ["", "*D_NET %s 0.001" % net, "*CONN"] + pins
-        spef += ["*CAP", "1 %s:1 0.001" % net, "*RES"]
-        nodes = [pin.split()[1] for pin in pins]
-        spef += ["%d %s:1 %s 0.001" % (index + 1, net, node) for index, node in enumerate(nodes)]
-        spef.append("*END")
-    with open(arguments.spef, "w") as handle:
-        handle.write("\n".join(spef) + "\n")
+    # Flat timing gets the block's port-node coupling on the parent's net,
+    # where it reads it; the view's arcs already drive it, so the parasitics
+    # of the view runs leave it out
+    for path, moved in ((arguments.spef, {}), (arguments.flat_spef, couplings)):
+        lines = list(spef)
+        for net, pins in nets:
+            total = 0.001 + moved.get(net, 0.0)
+            lines += ["", "*D_NET %s %.6f" % (net, total), "*CONN"] + pins
+            lines += ["*CAP", "1 %s:1 %.6f" % (net, total), "*RES"]
+            nodes = [pin.split()[1] for pin in pins]
+            lines += ["%d %s:1 %s 0.001" % (index + 1, net, node) for index, node in enumerate(nodes)]
+            lines.append("*END")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
-    print("parent_netlist: %d parent registers on %d block ports, %d nets at the block's edge"
-          % (flops, len(registered), len(nets)))
+    print("parent_netlist: %d parent registers on %d block ports, %d nets at the block's edge, "
+          "%.3f fF of port-node coupling on %d of them for flat timing"
+          % (flops, len(registered), len(nets), sum(couplings.values()), len(couplings)))
     return 0
 
 

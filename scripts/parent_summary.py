@@ -9,6 +9,10 @@ import sys
 
 # Hold the block must keep at every corner, at least, beyond its uncertainty
 HOLD_FLOOR_PS = 5.0
+# The views against flat timing, on every port: never more slack than flat
+# (rounding allowed), and never more than the pessimism bar less
+OPTIMISM_PS = 0.5
+PESSIMISM_PS = 20.0
 
 PORT_GROUPS = ("stream_in", "stream_out", "ahb_in", "ahb_out")
 CHECKS = ("setup", "hold")
@@ -24,6 +28,27 @@ def read_figures(path):
                 raise ValueError("unparsed line in %s: %r" % (path, line.rstrip()))
             figures[words[0]] = None if words[1] == "none" else float(words[1])
     return figures
+
+
+def read_ports(path):
+    """{port: (setup, hold)}, None where the port has no such path."""
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 3:
+                raise ValueError("unparsed line in %s: %r" % (path, line.rstrip()))
+            ports[words[0]] = tuple(None if word == "none" else float(word) for word in words[1:])
+    if not ports:
+        raise ValueError("%s names no port" % path)
+    return ports
+
+
+def group_of(port):
+    if port.startswith("ahb_"):
+        return "ahb_out" if port.split("[")[0] in ("ahb_readyout", "ahb_rdata", "ahb_resp") else "ahb_in"
+    return "stream_out" if port.split("[")[0] in ("task_tready", "fill_tready", "cost_tdata", "cost_tlast",
+                                                  "cost_tvalid") else "stream_in"
 
 
 def figure(figures, name, path, problems):
@@ -44,6 +69,8 @@ def main():
 
     problems = []
     summaries = []
+    global port_summary
+    port_summary = {}
     for corner in arguments.corners:
         tag = TAGS.get(corner, corner)
         folders = {"view": arguments.views or arguments.runs, "flat": arguments.runs}
@@ -61,8 +88,9 @@ def main():
         lines = ["Parent timing at %s, func mode" % tag, "",
                  "Port paths run between the parent's registers and the block's. Each is timed",
                  "with the block's Liberty view and flat, with the block's netlist and parasitics.",
-                 "Flat timing passes where no setup or hold slack is negative. The view's",
-                 "difference is reported and not judged, since port paths are signed off flat.", "",
+                 "Flat timing passes where no setup or hold slack is negative. The view passes",
+                 "where, on every port, its slack is no greater than flat's (0.5 ps allowed for",
+                 "rounding) and no more than 20 ps less. Worst paths of each group first:", "",
                  "%-12s %-6s %10s %10s %10s  %s" % ("Group", "Check", "View", "Flat", "Flat-view", "Verdict")]
         differences = []
         for group in PORT_GROUPS:
@@ -81,6 +109,66 @@ def main():
                     problems.append("%s %s %s violated flat (%.3f ps)" % (tag, group, check, flat))
                 lines.append("%-12s %-6s %10.3f %10.3f %+10.3f  %s"
                              % (group, check, view, flat, difference, ", ".join(verdict) or "ok"))
+
+        # Every port alone, the view against flat
+        lines += ["", "Every port, the view against flat (view-flat: at most %+.1f ps, at least %+.1f ps):"
+                  % (OPTIMISM_PS, -PESSIMISM_PS), "",
+                  "%-12s %-6s %6s %12s %12s  %s" % ("Group", "Check", "Ports", "Optimism", "Pessimism", "Verdict")]
+        port_runs = {}
+        for kind in ("view", "flat"):
+            path = os.path.join(folders[kind], "%s_%s_ports.txt" % (kind, corner))
+            try:
+                port_runs[kind] = read_ports(path)
+            except (OSError, ValueError) as error:
+                problems.append("%s ports at %s: %s" % (kind, tag, error))
+        if len(port_runs) == 2:
+            view_ports, flat_ports = port_runs["view"], port_runs["flat"]
+            if set(view_ports) != set(flat_ports):
+                problems.append("%s view and flat runs time different ports" % tag)
+            stats = {}
+            misses = []
+            for port in sorted(set(view_ports) & set(flat_ports)):
+                for position, check in enumerate(CHECKS):
+                    view, flat = view_ports[port][position], flat_ports[port][position]
+                    entry = stats.setdefault((group_of(port), check), {"ports": 0, "high": None, "low": None,
+                                                                        "high_port": "", "low_port": "",
+                                                                        "fail": False})
+                    if view is None and flat is None:
+                        continue
+                    if view is None or flat is None:
+                        entry["fail"] = True
+                        misses.append("%s %s %s has a path only %s" % (tag, port, check,
+                                                                       "flat" if view is None else "in the view"))
+                        continue
+                    difference = view - flat
+                    entry["ports"] += 1
+                    if entry["high"] is None or difference > entry["high"]:
+                        entry["high"], entry["high_port"] = difference, port
+                    if entry["low"] is None or difference < entry["low"]:
+                        entry["low"], entry["low_port"] = difference, port
+                    if difference > OPTIMISM_PS or difference < -PESSIMISM_PS:
+                        entry["fail"] = True
+                    if difference > OPTIMISM_PS:
+                        misses.append("%s %s %s view %.3f ps, flat %.3f ps: optimistic by %.3f ps"
+                                      % (tag, port, check, view, flat, difference))
+                    elif difference < -PESSIMISM_PS:
+                        misses.append("%s %s %s view %.3f ps, flat %.3f ps: pessimistic by %.3f ps"
+                                      % (tag, port, check, view, flat, -difference))
+            for group in PORT_GROUPS:
+                for check in CHECKS:
+                    entry = stats.get((group, check))
+                    if not entry or not entry["ports"]:
+                        lines.append("%-12s %-6s %6d %12s %12s  %s" % (group, check, 0, "-", "-", "no path"))
+                        continue
+                    lines.append("%-12s %-6s %6d %+8.3f ps %+8.3f ps  %s   (%s; %s)"
+                                 % (group, check, entry["ports"], entry["high"], entry["low"], "FAIL" if entry["fail"] else "ok",
+                                    entry["high_port"], entry["low_port"]))
+                    port_summary.setdefault(tag, []).append((group, check, entry["high"], entry["low"]))
+            if misses:
+                lines += [""] + ["  " + item for item in misses]
+                problems += misses[:20]
+                if len(misses) > 20:
+                    problems.append("%s %d more port misses" % (tag, len(misses) - 20))
 
         lines += ["", "Inside the block, flat against the block alone under its own SDC:", "",
                   "%-12s %-6s %10s %10s %10s  %s" % ("Paths", "Check", "Alone", "Flat", "Flat-alone", "Verdict")]
@@ -111,9 +199,12 @@ def main():
             lines += ["", "Block hold alone %.3f ps, required %.1f ps (floor %.1f, flat-alone %+.3f): %s"
                       % (block_hold, required, HOLD_FLOOR_PS, hold_flat - hold_alone, verdict)]
             if differences:
+                ports = port_summary.get(tag, [])
                 summaries.append("%s block hold %.1f ps (required %.1f), internal hold %.1f ps flat, %.1f alone, "
-                                 "port paths flat-view %+.1f to %+.1f ps"
-                                 % (tag, block_hold, required, hold_flat, hold_alone, min(differences), max(differences)))
+                                 "every port view-flat %s to %s ps"
+                                 % (tag, block_hold, required, hold_flat, hold_alone,
+                                    "%+.1f" % min(low for _, _, _, low in ports) if ports else "-",
+                                    "%+.1f" % max(high for _, _, high, _ in ports) if ports else "-"))
 
         lines += ["", "Path reports follow, the view's first.", ""]
         for kind in ("view", "flat"):

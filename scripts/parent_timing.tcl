@@ -5,13 +5,15 @@
 set corner  $::env(CORNER)
 set kind    $::env(PARENT_KIND)
 set view    $::env(PARENT_VIEW)
+set view_min $::env(PARENT_VIEW_MIN)
+set ports_out $::env(PARENT_PORTS)
 set output  $::env(PARENT_FIGURES)
 set report  $::env(PARENT_REPORT)
 set lib_dir $::env(LIB_DIR)
 set macros  {fakeram_256x64 fakeram7_256x32}
-file delete $output $report
+file delete $output $report $ports_out
 
-set inputs [list $::env(PARENT_NETLIST) $::env(PARENT_SPEF) $::env(PARENT_SDC) $view]
+set inputs [list $::env(PARENT_NETLIST) $::env(PARENT_SPEF) $::env(PARENT_SDC) $view $view_min]
 if {$kind eq "flat"} {
     lappend inputs $::env(BLOCK_NETLIST) $::env(BLOCK_SPEF)
 }
@@ -40,7 +42,10 @@ if {$kind eq "flat"} {
     }
     read_verilog $::env(BLOCK_NETLIST)
 } else {
-    read_liberty $view
+    # The view serves the late (max) analysis and the minimum-delay view the
+    # early (min) one; they differ only in their clock-to-output arcs
+    read_liberty -max $view
+    read_liberty -min $view_min
 }
 read_verilog $::env(PARENT_NETLIST)
 link_design nacrite_parent
@@ -70,6 +75,14 @@ foreach command [split $text \n] {
     if {$kind ne "flat" && [string match *get_lib_cells* $command]} continue
     eval $command
     incr kept
+}
+# The views carry the block's own derate in every arc, so the parent puts
+# none on the block's cell; its own cells and nets keep the SDC's.
+if {$kind ne "flat"} {
+    foreach side {early late} {
+        set_timing_derate -$side -cell_delay 1.0 [get_cells u_nacrite]
+        set_timing_derate -$side -cell_check 1.0 [get_cells u_nacrite]
+    }
 }
 if {[llength [all_clocks]] != 2} {
     puts "parent_timing: FAIL, $kept commands from $::env(PARENT_SDC) gave clocks [lmap clock [all_clocks] {get_property $clock name}]"
@@ -156,6 +169,22 @@ dict for {group selection} $groups {
             -fields {slew cap} -digits 3 {*}$selection >> $report
     }
 }
+
+# Each port of the block alone: the paths from its parent register (an
+# input) or to it (an output), as NAME SETUP HOLD
+set ports [open $ports_out w]
+foreach cell [get_cells {launch_* capture_*}] {
+    set name [get_full_name $cell]
+    if {[string match launch_* $name]} {
+        set port [get_full_name [get_nets -of_objects [get_pins $name/QN]]]
+        set selection [list -from [get_pins $name/CLK]]
+    } else {
+        set port [get_full_name [get_nets -of_objects [get_pins $name/D]]]
+        set selection [list -to [get_pins $name/D]]
+    }
+    puts $ports "$port [worst max {*}$selection] [worst min {*}$selection]"
+}
+close $ports
 
 set file [open $output w]
 foreach {name value} $figures {

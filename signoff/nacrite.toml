@@ -119,6 +119,18 @@ built     = "build/final/nacrite_typical.lib"
 committed = "views/nacrite_tt.lib"
 
 [[rebuilt]]
+built     = "build/final/nacrite_slow_min.lib"
+committed = "views/nacrite_ss_min.lib"
+
+[[rebuilt]]
+built     = "build/final/nacrite_fast_min.lib"
+committed = "views/nacrite_ff_min.lib"
+
+[[rebuilt]]
+built     = "build/final/nacrite_typical_min.lib"
+committed = "views/nacrite_tt_min.lib"
+
+[[rebuilt]]
 built     = "build/handoff/nacrite_func_slow.sdc"
 committed = "views/nacrite_func_ss.sdc"
 
