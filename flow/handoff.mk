@@ -102,7 +102,7 @@ release-record: handoff
 # path group at SS and FF in each mode, one session a mode and corner, and
 # the summaries of the last whole sign-off run (run make checks, signoff run
 # and make images first).
-RELEASE_DIR    ?= runs/release_1.0
+RELEASE_DIR    ?= runs/release_1.0.1
 RELEASE_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/release/timing_$(mode)_$(corner).setup.rpt))
 
 $(BUILD)/release/timing_%.setup.rpt: $(FINAL)/nacrite.v $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) \
