@@ -12,8 +12,9 @@ clock trees and its power grid inside. It runs on the core clock ``clk``
 (937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
 each other. The function, ports and registers are given in the interface
 datasheet and the design in the block specification. Every figure measured on
-a layout names its run. Run 15 is the signed-off run of release 1.0
-(``runs/signoff_15.rst``, ``runs/release_1.0.rst``).
+a layout names its run. Run 16 is the signed-off run of release 1.0.1
+(``runs/signoff_16.rst``, ``runs/release_1.0.1.rst``); run 15 was that of
+release 1.0 (``runs/signoff_15.rst``, ``runs/release_1.0.rst``).
 
 1 Views
 =======
@@ -27,9 +28,12 @@ The text views are committed in ``views/`` and are listed below.
 File                            Contents
 ==============================  ===========================================================================
 ``views/nacrite.lef``           LEF abstract with the outline, signal pins, M9 supply pins and obstructions
-``views/nacrite_ss.lib``        Liberty timing model at SS (0.63 V, 100 C)
-``views/nacrite_ff.lib``        Liberty timing model at FF (0.77 V, 0 C)
-``views/nacrite_tt.lib``        Liberty timing model at TT (0.70 V, 25 C)
+``views/nacrite_ss.lib``        Liberty timing view at SS (0.63 V, 100 C), for the maximum-delay analysis
+``views/nacrite_ff.lib``        Liberty timing view at FF (0.77 V, 0 C), for the maximum-delay analysis
+``views/nacrite_tt.lib``        Liberty timing view at TT (0.70 V, 25 C), for the maximum-delay analysis
+``views/nacrite_ss_min.lib``    Liberty timing view at SS for the minimum-delay (hold) analysis
+``views/nacrite_ff_min.lib``    Liberty timing view at FF for the minimum-delay (hold) analysis
+``views/nacrite_tt_min.lib``    Liberty timing view at TT for the minimum-delay (hold) analysis
 ``views/nacrite_func_ss.sdc``   stand-alone constraints of the functional mode at SS
 ``views/nacrite_func_ff.sdc``   stand-alone constraints of the functional mode at FF
 ``views/nacrite_shift_ss.sdc``  stand-alone constraints of scan shift at SS
@@ -60,18 +64,57 @@ The LEF abstract is read after the kit's technology and standard-cell LEF.
 It describes a ``CLASS BLOCK`` macro whose pins and obstructions are given in
 section 2.
 
-Each Liberty view was written in a session with one corner loaded, from a
-copy of the SDC without ``set_driving_cell``. With several corners loaded,
-the fast view takes the slow clock-to-output and hides hold at the parent,
-and a driving cell on an input is counted into every arc of that input, the
-clock pins' included. The parent therefore times its own drivers into the
-pin capacitances of the view. Setup is timed with ``nacrite_ss.lib``, hold
-with ``nacrite_ff.lib`` and ``nacrite_ss.lib`` as in the block's sign-off,
-and ``nacrite_tt.lib`` serves typical timing. Each clock pin carries its
-insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
-which a parent's clock tree builder can take as the insertion delay of the
-pin (section 3.1). Paths through the SRAM macros rest on the kit's
-typical-only macro views, so they are estimates at SS and FF.
+The Liberty views are the parent's sign-off views of the block's port paths
+in the functional mode (section 3.3). Each corner has two, written in one
+session with that corner alone loaded (``flow/views.tcl``, then
+``flow/view_liberty.py``): with several corners loaded, the fast view would
+take the slow clock-to-output and hide hold at the parent.
+``write_timing_model`` gives their frame (pins, capacitances, clock tree
+paths), and every data arc is timed in that session on the final netlist and
+SPEF with the block's constraints, derates included, and no clock
+uncertainty:
+
+- each data input has ``setup_rising`` and ``hold_rising`` arcs to its clock
+  pin, rise and fall, as tables over the transition at the pin (5 to
+  160 ps): the setup or hold that the block asks of a transition at the pin
+  against the clock edge at its clock pin;
+- each output has a ``rising_edge`` arc from its clock pin, delay and
+  transition as tables over the load outside the pin (0.25 to 64 fF). The
+  arcs include the block's own wire, so output pins have no capacitance of
+  their own;
+- ``nacrite_CORNER.lib`` carries the late clock-to-output, for the
+  maximum-delay analysis, and ``nacrite_CORNER_min.lib`` the early one, for
+  the minimum-delay analysis. Both carry the same check arcs. The parent
+  reads both, the first as the maximum library and the second as the minimum
+  one (OpenSTA: ``read_liberty -max`` and ``read_liberty -min``). Read alone,
+  ``nacrite_CORNER.lib`` gives each output's hold from its late path, which
+  is optimistic;
+- a data input's capacitance is its wire and gates at the high end of the
+  gates' capacitance ranges in ``nacrite_CORNER.lib`` and at the low end in
+  ``nacrite_CORNER_min.lib``, as flat timing reads them in each analysis.
+
+Every arc carries the block's own on-chip variation (5% on cells and nets,
+10% on the SRAM macros, early and late), so the parent puts no derate on the
+block's cell and keeps its own on its cells and nets:
+``set_timing_derate -early 1.0`` and ``-late 1.0``, for ``-cell_delay`` and
+``-cell_check``, on the block's instance. The arcs carry no clock
+uncertainty; the parent applies its own. The clock pins' ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs give the block's insertion delay without
+derate, earliest and latest register, which a parent's clock tree builder
+can take as the insertion delay of the pin (section 3.1). ``rst_n`` has a
+setup arc only: the bound of one core period that the SDC puts on it, with no
+clock latency. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs,
+and the unused inputs (``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]`` and 13
+bits of ``task_tdata``) reach no register. Setup is timed with
+``nacrite_ss.lib`` and hold with ``nacrite_ff_min.lib`` and
+``nacrite_ss_min.lib``, as in the block's sign-off; ``nacrite_tt.lib`` and
+``nacrite_tt_min.lib`` serve typical timing and power estimates. Paths
+through the SRAM macros rest on the kit's typical-only macro views, so they
+are estimates at SS and FF.
+
+The views serve the functional mode only. Scan shift (``shift``) is timed
+flat at the parent, with ``nacrite.v``, the SPEF and
+``views/nacrite_shift_ss.sdc`` or ``views/nacrite_shift_ff.sdc`` (section 6).
 
 ``views/nacrite_func_ss.sdc``, ``views/nacrite_func_ff.sdc``,
 ``views/nacrite_shift_ss.sdc`` and ``views/nacrite_shift_ff.sdc`` hold the
@@ -92,8 +135,14 @@ the block at the parent. Their sources are ``constraints/nacrite_func.sdc`` and
 
 For flat timing the parent reads ``nacrite.v`` in place of the Liberty view
 and annotates the instance with ``read_spef -path`` and the SPEF of the
-corner. The kit has one set of extraction rules, so the three SPEF files are
-extracted with the same rules.
+corner, after its own nets. The kit has one set of extraction rules, so the
+three SPEF files are extracted with the same rules. Read so, OpenSTA leaves
+out the block's coupling capacitors on the node named after each port (the
+instance's hierarchical pin at the parent), 1.5 fF over 134 ports in run 16,
+up to 0.42 fF on one (``cost_tdata[25]``), which the block's own timing and
+its views count. The parent check (section 3.3) puts each port's total on
+the parent's net of that port as grounded capacitance, and a parent that
+times the block flat does the same.
 
 2 Placement and Routing
 =======================
@@ -166,14 +215,14 @@ views are written without that driver.
 ======================================================  ==========================  ==========================
 Figure                                                  ``clk``                     ``hclk``
 ======================================================  ==========================  ==========================
-Mean clock arrival at the registers, SS                 run 15: 282.9 ps            run 15: 127.0 ps
-Mean clock arrival at the registers, TT                 run 15: 203.7 ps            run 15: 92.2 ps
-Mean clock arrival at the registers, FF                 run 15: 160.2 ps            run 15: 72.8 ps
-Largest distance of a port register from the mean, SS   run 15: 20.2 ps             run 15: 5.4 ps
+Mean clock arrival at the registers, SS                 run 16: 283.4 ps            run 16: 127.5 ps
+Mean clock arrival at the registers, TT                 run 16: 204.1 ps            run 16: 92.6 ps
+Mean clock arrival at the registers, FF                 run 16: 160.5 ps            run 16: 73.2 ps
+Largest distance of a port register from the mean, SS   run 16: 20.1 ps             run 16: 5.4 ps
 Limit of that distance, 5% of the period                47 ps                       125 ps
-Sign-off ``clock_skew_ns``                              run 15: 38.6 ps             not reported
-Insertion delay over every clock sink, TT and SS        run 15: 218.4, 303.6 ps     run 15: 99.2, 137.0 ps  
-Skew over every clock sink, TT and SS                   run 15: 39.0, 50.4 ps       run 15: 8.6, 10.5 ps    
+Sign-off ``clock_skew_ns``                              run 16: 38.3 ps             not reported
+Insertion delay over every clock sink, TT and SS        run 16: 218.8, 304.1 ps     run 16: 99.7, 137.5 ps
+Skew over every clock sink, TT and SS                   run 16: 38.9, 50.4 ps       run 16: 8.6, 10.5 ps
 ======================================================  ==========================  ==========================
 
 The figures over every clock sink come from ``scripts/clock_report.tcl`` on
@@ -214,39 +263,64 @@ in the held configuration, and is bounded to one core period. ``rst_n`` is
 asynchronous. The SDC bounds it to one core period up to the reset
 synchronizer and removes its hold check.
 
-3.3 Hold at the Parent
-----------------------
+3.3 Port Paths and Hold at the Parent
+-------------------------------------
+
+The Liberty views of section 1.2 are the parent's sign-off views of the
+block's port paths in ``func``. ``make check-parent`` measured them: it
+times a small parent with a register on each registered port (the stream
+and AHB-Lite ports, 403 of them with a path), clocked at the middle of the
+block's insertion delay, once with the views and once flat with
+``nacrite.v`` and the SPEF, one corner a session, and compares every port's
+worst setup and hold slack. The view runs read ``nacrite_CORNER.lib`` as the
+maximum library and ``nacrite_CORNER_min.lib`` as the minimum one and put no
+derate on the block's cell; the flat runs carry the block's derates. The
+check fails where a port's slack with the views is more than 0.5 ps above
+the flat slack or more than 20 ps below it. In run 16 every port's view
+slack was within the figures below of the flat one (view less flat; a
+positive figure is optimism):
+
+============  =====  ===================  ===================
+Port group    Check  SS                   FF
+============  =====  ===================  ===================
+Stream in     setup  -0.35 to -0.04 ps    -0.36 to -0.06 ps
+Stream in     hold   +0.04 to +0.31 ps    +0.07 to +0.28 ps
+Stream out    setup  -0.00 to +0.02 ps    -0.03 to +0.02 ps
+Stream out    hold   -0.00 to +0.01 ps    -0.02 to +0.01 ps
+AHB-Lite in   setup  -0.30 to -0.16 ps    -0.18 to -0.08 ps
+AHB-Lite in   hold   +0.04 to +0.24 ps    +0.02 to +0.17 ps
+AHB-Lite out  setup  -0.01 to +0.00 ps    -0.03 to +0.02 ps
+AHB-Lite out  hold   -0.01 to +0.01 ps    -0.00 to +0.01 ps
+============  =====  ===================  ===================
+
+The inputs' hold reads up to 0.3 ps better with the views: the view puts
+each input's wiring on the parent's driver as one lumped capacitance, which
+the wire's resistance shields in part in flat timing. Flat timing stays the
+check that measured the views, and a parent that times the block flat puts
+the block's port-node coupling on its own nets (section 1.2). Scan shift is
+timed flat (section 1.2). Release 1.0's views, written by
+``write_timing_model`` alone, read port setup up to 44 ps and output hold up
+to 499 ps better than flat timing on run 16's block, and are the check's
+failing case (``runs/release_1.0.1.rst``).
 
 Flat timing at a parent reads hold inside a block a few picoseconds worse
-than timing of the block alone. The margin that the block leaves for this,
-over ``func`` and ``shift``, and the difference that the parent-level flat
-timing check of ``make checks`` measured are listed below. That check times a
-small parent with the Liberty views and again flat with ``nacrite.v`` and the
-SPEF.
+than timing of the block alone. The margin that the block leaves for this
+and the difference that the same check measured are listed below.
 
 ============================================================  ==========================  ================================================
 Figure                                                        Value                       Measured by
 ============================================================  ==========================  ================================================
-Hold margin left inside the block, worst at SS and FF         run 15: 7.3, 7.0 ps         sign-off ``slack`` on the extracted layout
-Hold slack at the parent, flat less with the Liberty views    run 15: see below           parent-level flat timing check (``make checks``)
+Hold margin left inside the block, worst at SS and FF         run 16: 14.2, 6.8 ps        sign-off ``slack`` on the extracted layout
+Internal hold, flat less the block alone, SS and FF           run 16: +0.1, +0.0 ps       ``make check-parent``
 ============================================================  ==========================  ================================================
 
-In run 15 flat timing read the block's internal hold within 0.2 ps of the
-block alone at SS and FF, so the margin follows the 5 ps floor that the
-block keeps beyond its 8 ps uncertainty. It was put in by the
-routed-database ECO on extracted parasitics with an 8 ps margin, and on
-one scan input (``scan_in[3]``) by a buffer from the ECO stage's change
-list, since the stage times port paths with both corners loaded and read
-that path at least 7 ps better at FF than sign-off does (``runs/signoff_15.rst``,
-section 3). The worst hold inside the block is on input and SRAM-input
-paths: 7.3 ps at SS from ``scan_in[11]``, 7.0 ps at FF into
-``u_src1_odd``'s write data. On the port paths the Liberty views read up to
-17 ps more hold and 45 ps more setup than flat timing
-(``runs/signoff_15/parent_timing_*.txt``), because
-``write_timing_model`` puts no derate on the views' check arcs and gives
-each output one arc from the late path. The parent therefore signs off the
-block's port paths flat, with the netlist and the SPEF of section 1.2, and
-uses the views for planning only.
+The margin follows the 5 ps floor that the block keeps beyond its 8 ps
+uncertainty. It was put in by the routed-database ECO on extracted
+parasitics with an 8 ps margin, in a session with the FF corner alone, so
+that the port paths are timed from the register that sign-off takes at FF;
+its port-path hold agreed with the final block's within 0.03 ps
+(``make check-eco-ports``). The worst hold inside the block at FF is 6.8 ps,
+on an internal path.
 
 4 Power
 =======

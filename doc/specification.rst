@@ -393,16 +393,19 @@ converts it to a frame rate of at least 30 fps.
 The project's own scripts measure what the command does not. They are listed
 below.
 
-===============================  ====================================================================
-Script                           Target
-===============================  ====================================================================
-``scripts/check_floorplan.tcl``  utilization, outline, regions, macros, keep-outs, pins, layers, scan
-``scripts/check_slvt.tcl``       SLVT share at most 35% of cells
-``scripts/refill_bound.py``      at most six core cycles from a miss to the next tap read
-``scripts/shift_sim.py``         a shift through every scan chain
-``scripts/xprop_sim.py``         no control output unknown after reset
-``scripts/clock_report.tcl``     clock tree design values of section 3.1 at TT and SS
-``scripts/check_lef.tcl``        abstract pins against the database and the pin order
-``scripts/compare_slacks.py``    hand-off SDC slacks within 1 ps of the block's own
-``scripts/parent_summary.py``    flat timing at a parent, and a hold margin of at least 5 ps
-===============================  ====================================================================
+==================================  ====================================================================
+Script                              Target
+==================================  ====================================================================
+``scripts/check_floorplan.tcl``     utilization, outline, regions, macros, keep-outs, pins, layers, scan
+``scripts/check_slvt.tcl``          SLVT share at most 35% of cells
+``scripts/refill_bound.py``         at most six core cycles from a miss to the next tap read
+``scripts/shift_sim.py``            a shift through every scan chain
+``scripts/xprop_sim.py``            no control output unknown after reset
+``scripts/clock_report.tcl``        clock tree design values of section 3.1 at TT and SS
+``scripts/check_lef.tcl``           abstract pins against the database and the pin order
+``scripts/compare_slacks.py``       hand-off SDC slacks within 1 ps of the block's own; the ECO stage's
+                                    port-path hold at FF within 1 ps of the final block's
+``scripts/parent_summary.py``       flat timing at a parent, a hold margin of at least 5 ps, and the
+                                    Liberty views within +0.5 and -20 ps of flat timing on every port
+``scripts/compare_clock_wires.py``  no clock net's non-default rule changed by the ECO stage
+==================================  ====================================================================

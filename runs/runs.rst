@@ -35,6 +35,7 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 13   5be4a2e     1a4211c      whole sign-off, PASS         +0.5; +0.5; +14.7      0; 0; 0   +9.9; +6.6   0         0; 0 rules  53,227        signoff_13.rst
 14   5be4a2e     128dc5d      checks, FAIL (check-parent)  +0.5; +0.5; +8.8       n/a       +9.9; +0.7   0         n/a         53,237        signoff_15.rst
 15   5be4a2e     1b61d0e      whole sign-off, PASS         +0.5; +0.5; +8.8       0; 0; 0   +9.9; +7.0   0         0; 0 rules  53,238        signoff_15.rst
+16   5be4a2e     ffaf5d0      whole sign-off, PASS         +0.5; +0.5; +7.1       0; 0; 0   +9.9; +6.8   0         0; 0 rules  53,240        signoff_16.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
@@ -54,6 +55,15 @@ change in the ECO stage's list; its placement and tree reports equal run 13's.
 Run 15's GDS was also checked by 62 more drc runs of the command, one seed
 each, and rebuilt from a clean clone in one ``make signoff`` of 2 h 27 min
 (``signoff_15.rst``, sections 2 and 5).
+Run 16 is run 15's routed database with the ECO stage, views and checks of
+commits db5f6fa and ffaf5d0 (release 1.0.1). Its first ECO attempt stopped
+in the third repair session, which could not replay a change list naming
+``u_depth.wdata\[25\]_reg`` (the change lines were read as Tcl lists,
+which drop the database's backslashes); the lines are now split at white
+space, and the stage was run again from its first session. Before the
+views were fixed, four sets of trial views were made and timed by the
+parent check on run 15's final database (``signoff_16.rst``, section 3);
+they were not released.
 
 RTL Freeze
 ==========
