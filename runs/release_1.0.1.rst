@@ -199,16 +199,37 @@ power, electrical, router and drc summaries, and the routed layout.
 8 Rebuild From a Clean Clone
 ============================
 
-Started: a clean clone of commit 0a7abea (the flow, constraints, views and
-recorded figures of the release) with an empty ``build/``, running ``make
-signoff`` under ``/usr/bin/time -v`` from 07:25 UTC on 2026-12-24. Its time
-and result are not in yet.
+One run. A clean clone of commit 0a7abea (the flow, constraints, views and
+recorded figures of the release) was made with an empty ``build/``, and
+``make signoff`` was run once in it under ``/usr/bin/time -v``. It took
+3 h 18 min 10 s of wall time (07:25:18 to 10:43:28 UTC on 2026-12-24;
+39,610 s of user time, 19.8 GB peak), on a machine of 15 cores that was
+also running the release run, drc seeds and CI beside it. The result:
+
+- ``routed.odb``, ``eco.odb`` and ``final/nacrite.odb`` equal those of the
+  project's own build of run 16 byte for byte (sha256), and the twelve
+  committed views equal the rebuilt ones (the ``rebuilt`` check, and no
+  difference in ``views/`` after the run);
+- ``make checks`` passed, with ``check-parent`` -0.4 to +0.3 ps on every
+  port and ``check-eco-ports`` within 0.024 ps;
+- the whole sign-off run ended ``SIGNOFF PASS nacrite: 30 passed; not
+  applicable: frozen, antenna, levels, faults``, the record check among
+  them (18 of 18).
+
+The console lines are in ``runs/release_1.0.1/clean_clone.txt``. The time
+is 50 minutes over release 1.0's 2 h 28 min: the ECO stage's routing
+session (45 minutes) and the views (about 8 minutes a corner, one after
+another under plain ``make``).
+
+``make ci`` (``.ci/run`` with an empty environment and no home) passed on
+a clean clone of commit 25dde0f in 13 min 2 s.
 
 9 Open at the Release
 =====================
 
 The open and weak points are those of the README's Status section: DRC
-coverage of run 16's GDS (section 4 of ``runs/signoff_16.rst``), the
+coverage of run 16's GDS, 218 of 234 windows in 53 passing runs
+(``runs/signoff_16.rst``, section 4), the
 router's rewiring of clock nets in the ECO stage, the views' residual
 0.31 ps on inputs' hold and their scope (``func``), the setup margin of
 7.1 ps, the surviving unreachable mutant, and the sizes and fill rate

@@ -63,7 +63,9 @@ which drop the database's backslashes); the lines are now split at white
 space, and the stage was run again from its first session. Before the
 views were fixed, four sets of trial views were made and timed by the
 parent check on run 15's final database (``signoff_16.rst``, section 3);
-they were not released.
+they were not released. Run 16's GDS was also checked by 52 drc runs of the
+command, one seed each, and rebuilt from a clean clone of commit 0a7abea in
+one ``make signoff`` of 3 h 18 min (``signoff_16.rst``, sections 4 and 6).
 
 RTL Freeze
 ==========

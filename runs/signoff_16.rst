@@ -161,7 +161,31 @@ residual optimism of the new views, up to 0.31 ps on input hold, is the
 lumped input capacitance against the wire's resistive shielding in flat
 timing.
 
-4 Results
+4 DRC on Run 16's GDS
+=====================
+
+The ECO stage routed 886 nets again and the router rewired others, so run
+15's DRC coverage does not carry over. On run 16's GDS:
+
+- 53 whole drc runs of the command: the default sample of the whole
+  sign-off run and 52 of the 62 seeds that covered run 15 (1 to 194 of
+  that list; ``signoff run signoff/nacrite.toml --only drc --seed N -j 2``,
+  each with its own ``--out``, four at a time). All passed with 0
+  violations (24,022 to 27,255 stock markers); together they drew 218 of
+  the 234 windows (``drc_runs.txt``, ``scripts/drc_windows.py --reports``).
+  The other ten seeds (196 to 265) were not run, for time; windows 0, 5,
+  8, 9, 16, 28, 53, 70, 83, 136, 142, 197, 216, 217, 223 and 233 were not
+  drawn on run 16.
+- ``make drc-full-die`` (M2 to M9 and V2 to V9 over the whole die): 24,784
+  markers in the same 12 stock rules as on run 15 (``drc_full_die.txt``).
+- ``make drc-undrawn`` on the six windows that no seed drew on run 15 failed
+  first (``drc_undrawn_first.txt``): its stock rules came from the default
+  sample alone, which had drawn no marker of V4.M5.AUX.2 or V6.M7.AUX.2.
+  With the stock rules of the default sample and 12 seed runs on the same
+  GDS (``DRC_STOCK``), it passed: 1,643 markers in 8 stock rules, as on run
+  15 (``drc_undrawn.txt``). It is the project's check, not a sign-off.
+
+5 Results
 =========
 
 The whole sign-off run ended ``SIGNOFF PASS nacrite: 29 passed; not
@@ -210,9 +234,10 @@ block; at SS it is 14.2 ps on ``scan_in[5]``, since the FF repair put
 buffers on the scan inputs. The clock rows come from ``make check-clock``
 (``clock_slow.rpt``, ``clock_typical.rpt``).
 
-5 Reproduction
+6 Reproduction
 ==============
 
-A ``make signoff`` from a clean clone of commit 0a7abea was started
-after the recording run; its result is given in ``runs/release_1.0.1.rst``,
-section 8.
+One ``make signoff`` from a clean clone of commit 0a7abea with an empty
+``build/`` took 3 h 18 min 10 s and ended ``SIGNOFF PASS nacrite: 30
+passed``, the record check among them; its routed, ECO and final databases
+equal run 16's byte for byte (``runs/release_1.0.1.rst``, section 8).

@@ -52,7 +52,7 @@ sources name their run.
 | Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 55.6% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl`, `make check-lef` |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | run 16: 0 violations in the default sample (27,028 stock markers), more seeds in progress; run 15: 0 violations in 63 drc runs (228 of 234 windows), the other 6 windows passing `make drc-undrawn`; LVS passes | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
+| DRC, LVS | no class of error beyond a stock block's | run 16: 0 violations in 53 drc runs (default sample and 52 seeds, 218 of 234 windows); whole-die upper metals and the 6 windows undrawn on run 15 pass the project's checks; LVS passes | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
 | Hand-off SDC against the block's constraints | within 1 ps | 0.000 ps at SS and FF in both modes | `make check-sdc` |
 | Liberty views against flat timing at the parent | every port, setup and hold, SS and FF: view at most 0.5 ps above flat, at most 20 ps below | -0.4 to +0.3 ps | `make check-parent` |
 | ECO stage's port-path hold at FF against the final block's | within 1 ps | 0.024 ps | `make check-eco-ports` |
@@ -90,8 +90,9 @@ Closed:
   are narrowed in `flow/pdn.tcl`; seeds 2 and 3 pass on run 15.
 - Reproduction: release 1.0 was rebuilt byte for byte by one `make
   signoff` of 2 h 27 min 40 s from a clean clone (`runs/release_1.0.rst`,
-  section 4); the same run for release 1.0.1 was started from a clean clone
-  of commit 0a7abea and is recorded in `runs/release_1.0.1.rst`, section 8.
+  section 4); release 1.0.1 likewise by one `make signoff` of 3 h 18 min 10 s
+  from a clean clone of commit 0a7abea, SIGNOFF PASS with the record check
+  (`runs/release_1.0.1.rst`, section 8).
 - RTL freeze: the RTL is frozen at commit 5be4a2e, and the north pin order
   and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um) with
   it (`runs/runs.rst`, interface datasheet section 1.1). After the freeze
@@ -103,14 +104,14 @@ Closed:
 Open and weak points:
 
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
-  signal wires. 63 whole drc runs on run 15 (the default sample and 62
-  seeds) passed with 0 violations and drew 228 windows. None of seeds 1 to
-  280 drew the other six (8, 9, 28, 53, 216, 233; seeds 1 to 140 read on
-  runs 10 and 13, 141 to 280 on run 15). There the project's `make
-  drc-undrawn` runs the platform deck with every section and finds only
-  rules that the command counts as broken by stock blocks too
-  (`runs/signoff_15.rst`, section 2); that is the project's check, not a
-  sign-off. The macros have no layout, so DRC and LVS see only their LEF
+  signal wires. On run 16's GDS, 53 whole drc runs (the default sample and
+  52 of run 15's 62 cover seeds; ten were not run, for time) passed with 0
+  violations and drew 218 windows; 16 were not drawn (`runs/signoff_16.rst`,
+  section 4). On run 15, 63 runs drew 228. The project's `make drc-undrawn`
+  (platform deck, every section) passes on the six windows no seed drew on
+  run 15, with the stock rules of 13 runs (it failed with the default
+  sample's alone), and `make drc-full-die` finds only stock rules; those
+  are the project's checks, not a sign-off. The macros have no layout, so DRC and LVS see only their LEF
   pins.
 - The router of the ECO stage rewires clock nets that the stage does not
   route again: 68 in run 16 (the 62 with a non-default rule among them),
