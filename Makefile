@@ -204,7 +204,7 @@ THROUGHPUT       := $(BUILD)/throughput
 THROUGHPUT_CASES := workload workload_half workload_pixel
 THROUGHPUT_JOBS  ?= 4
 THROUGHPUT_RUN   := +verilator+seed+1 +test=workload +period_ns=0.9375
-BENCH_SOURCES    := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+BENCH_SOURCES    := tb/models/ICGx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
                     tb/models/fakeram7_256x32.v $(RTL_FILES) tb/nacrite_tb.sv
 
 $(THROUGHPUT)/obj/bench: $(BENCH_SOURCES)

@@ -6,6 +6,8 @@
     "rtl/reset_sync.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x32.v",
+    "rtl/metal_rev_bit.v",
+    "rtl/metal_rev.v",
     "rtl/ahb_regs.v",
     "rtl/booth_multiplier.v",
     "rtl/carry_save_adder.v",

@@ -283,7 +283,7 @@ Address        Name         Access  Fields
 =============  ===========  ======  ===========================================
 0x000          CTRL         RW      [0] COMMIT, write 1 to start a commit, reads 0
 0x004          STATUS       RO      [0] PENDING, [1] BUSY, [15:8] TASKS
-0x008          ID           RO      0x4E570100
+0x008          ID           RO      [31:8] 0x4E5701, [7:0] REVISION
 0x010          D1           RW      [15:0] D1_BASE, [31:16] D1_STEP
 0x014          D2           RW      [15:0] D2_STEP
 0x018          D3           RW      [15:0] D3_STEP
@@ -291,6 +291,10 @@ Address        Name         Access  Fields
 0x100-0x12C    VIEW0_TERM   RW      term t at 0x100 + 4t, [23:0]
 0x140-0x16C    VIEW1_TERM   RW      term t at 0x140 + 4t, [23:0]
 =============  ===========  ======  ===========================================
+
+ID.REVISION is the metal revision: 0x00 in the base layers, and changed only
+by a metal-only fix that moves a revision bit from one tie cell to the other
+(specification, section 7.5). Software tells a metal revision by it alone.
 
 Unused bits read as 0. D1, D2, D3, SHIFT and the camera terms are the held
 registers. They have no reset and must be written before the first commit.

@@ -45,7 +45,12 @@ module ahb_regs (
     localparam [6:0] WORD_D3     = 7'h06;
     localparam [6:0] WORD_SHIFT  = 7'h07;
 
-    localparam [31:0] ID_VALUE   = 32'h4E57_0100;
+    // The low byte of the ID is the metal revision, 0x00 in the base layers
+    localparam [23:0] ID_BASE    = 24'h4E57_01;
+
+    wire [7:0] metal_revision;
+
+    metal_rev u_rev (.revision(metal_revision));
 
     // ------------------------------------------------------------------
     // Address phase decode
@@ -161,7 +166,7 @@ module ahb_regs (
         if (phase_read) begin
             case (phase_word)
                 WORD_STATUS: ahb_rdata = {16'd0, status_tasks, 6'd0, status_busy, commit_pending};
-                WORD_ID:     ahb_rdata = ID_VALUE;
+                WORD_ID:     ahb_rdata = {ID_BASE, metal_revision};
                 WORD_D1:     ahb_rdata = {held_d1_step, held_d1_base};
                 WORD_D2:     ahb_rdata = {16'd0, held_d2_step};
                 WORD_D3:     ahb_rdata = {16'd0, held_d3_step};

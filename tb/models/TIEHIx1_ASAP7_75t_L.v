@@ -1,0 +1,11 @@
+// ------------------------------------------------------------------
+// TIEHIx1_ASAP7_75t_L.v  Simulation model of the kit tie cell
+// ------------------------------------------------------------------
+
+module TIEHIx1_ASAP7_75t_L (
+    output wire H
+);
+
+    assign H = 1'b1;
+
+endmodule
