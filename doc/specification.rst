@@ -337,6 +337,114 @@ pins above the channel, in the order of ``constraints/pin_order.txt``, on M5.
 AHB-Lite, the clocks, the resets and the scan ports use the west edge on M4.
 The north edge carries 331 pins and the west edge 131.
 
+7.4 Spare Cells
+---------------
+
+Spare cells let a fix be made in the metal and via layers alone once the
+base layers exist. They are placed in groups of fourteen cells, chosen from
+the block's own cell use: the two most common inverting and non-inverting
+gates (INVx1 and BUFx2), the two-input NAND, NOR and AND, an AOI and an
+OAI, the AO21 that is the block's most common complex gate, the XNOR that
+carries the arithmetic, and two of the only flop type the design uses. Two tie-low cells in each group
+hold every spare input, so that no tie drives more than 13 pins. The group
+is listed below (LVT, with the area of each row from the kit's LEF).
+
+=================  =====  ==========  ==========================================
+Cell               Count  Area (um2)  Use
+=================  =====  ==========  ==========================================
+INVx1              2      0.087       inversion, polarity fixes
+BUFx2              1      0.073       repeater, delay
+NAND2x1            1      0.087       gating, decode
+NOR2x1             1      0.087       gating, decode
+AND2x2             1      0.087       enable, synchronous reset
+AOI21x1            1      0.117       mux and select logic
+OAI21x1            1      0.117       mux and select logic
+AO21x1             1      0.087       carry and select terms
+XNOR2x2            1      0.160       compare, parity, sum bits
+SDFHx1             2      0.729       state bits, pipeline stage
+TIELOx1            2      0.087       input ties of the group
+Group              14     1.720
+=================  =====  ==========  ==========================================
+
+The design has no flop with an asynchronous reset (section 9), so a spare
+register with a reset is a spare flop behind the group's AND2. Both spare
+flops are clocked from the clock net that most registers within 15 um of
+the group use before the tree is built, which is a pipeline stage's gated
+net over the warp, interpolator and variance, and ``hclk`` beside the AHB
+registers. The tree builder balances them with those neighbours, and they
+hold with them on a miss. A fix that uses one then needs only its data and
+output wires, and sees its neighbours' skew. The cost is about 190 clock
+sinks, 3% of the tree's 6,900, with their share of clock power. Spare flops are not on the
+scan chains: a flop whose D input is tied shifts nothing useful, and adding
+them would move the 16 balanced chains and the test patterns with every
+metal change. Their scan inputs are tied low like the rest. A fix that uses
+a spare flop joins its SE to ``scan_en`` and its SI into the nearest chain
+of its clock in the same metal change, and new patterns are made for the
+changed netlist. The faults of unused spare cells cannot be detected and
+are left out of test coverage.
+
+A fix at 937.5 ps must stay short. A spare 15 um from the logic it joins
+adds about 30 um of M2 or M3 to the path, about 5 fF and 1 kohm (the kit's
+0.17 fF/um and 32 ohm/um), or about 15 ps at SS behind an x1 driver. The
+groups are placed so that every logic cell has one within 15 um, Manhattan
+distance between the cell's centre and the group's, on two checkerboard
+lattices. A coarse lattice of 13 um pitch covers the whole core, and a fine
+lattice of 9.5 um pitch is added in 10 um tiles whose cell area is above
+the block's mean, which are the warp, interpolator and variance regions.
+The 2 um between the coarse pitch and the 15 um reach is left for
+legalisation and for the spread of a group's cells. Points under a macro
+or its halo are dropped, and a cell left more than 13 um from every point
+gets a group at its own place, farthest first. Once the groups are
+legalised, the stage measures every logic cell's distance to the nearest
+group's centre and stops above 15 um. On run 16's placement this
+gave 95 groups and 163 um2, 2.3% of the standard-cell area, within the 1.5
+to 3% that a block of this kind usually carries.
+
+``flow/spares.tcl`` inserts the groups after the scan chains are stitched.
+The new cells are legalised with every other cell locked, then fixed, and
+every spare gate, tie and tie net is set dont-touch, so that no repair,
+resize, buffer removal or fill can change them. The flops are set
+dont-touch once the tree is built, since the tree builder stops at a
+dont-touch sink. Outputs are left open. The spare cells take their supply
+from the rails like every other cell and are in the layout that LVS
+compares.
+
+7.5 Revision Cells
+------------------
+
+The low byte of the ID register (interface datasheet, section 6) is the
+metal revision, 0x00 in the base layers. Each bit comes from a
+``metal_rev_bit`` wrapper that holds a TIEHIx1 and a TIELOx1 and drives the
+bit from one of them, so the other stays in the layout unconnected. Synthesis
+sees kit cells as black boxes and keeps both, and no constant reaches the
+read mux. ``flow/spares.tcl`` places each pair beside the read-mux gate that
+its bit drives and fixes it. A revision is set by moving that gate's input
+wire from one tie output to the other, which touches only the bit's own net
+in the metal and via layers.
+
+7.6 Metal-only Changes
+----------------------
+
+A metal-only change connects existing cells in new ways: spare gates and
+flops, the tie cells of the spare groups and of the revision bits, and
+existing nets. It adds, removes, moves and swaps no cell, fill and tap cells
+included. It may change the wires and vias of the nets that it touches on M2
+to M7 and V1 to V6, with M1 only where the router reaches a pin, and
+nothing else. The layers below M1 are the base
+layers and must stay as released: well (1), fin (2), gate (7), dummy gate
+(8), gate cut (10), active (11), the select and threshold layers (12, 13,
+88, 97, 98, 110), LIG (16), LISD (17) and V0 (18), by the kit's layer map.
+The supply layers M8, M9, V7 and V8 are not touched either. Clock nets keep
+their wires unless the change connects to them.
+
+The stage ``flow/metal_eco.tcl`` applies a change list to a copy of the
+release database, routes the touched nets with every other net held, and
+writes its own database, netlist, GDS and views in a folder of its own. Its
+checks compare the copy with the release: every instance's master, place
+and orientation, an XOR of the GDS on each base layer, a proof that the
+changed netlist is equivalent to the intended change, the router's
+violation count, and the clock nets' wires.
+
 8 Power Grid
 ============
 
@@ -346,8 +454,12 @@ stacks to M9 straps running north-south, and M8 straps run east-west between
 the M9 straps. The macros' M4 supply stripes are joined by via stacks from
 the M9 straps that cross them, four cuts a layer at each crossing, so that
 no pad on M5 to M8 is wider than those layers allow across their direction
-(M5.W.2 and M7.W.2); straps that overhang a macro's edge get no stack. The
-block is fed from its M9 straps at the
+(M5.W.2 and M7.W.2). Eight of these crossings (the straps that overhang the
+east and west edges of the four source banks) lie 0.95 to 1.07 um onto the
+macro, where pdngen, which centres its four cuts on the strap, places none, so
+``flow/pdn.tcl`` copies the stacks of the nearest strap of the same net
+over the same macro to the middle of the overlap. The block is fed from its
+M9 straps at the
 parent's bump points, modelled as one feed point per rail every 50 um, 12 a
 rail (``signoff/nacrite.toml``, ``[power]``).
 

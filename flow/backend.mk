@@ -12,7 +12,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
 KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: images scan cts route eco eco-clock finish spef views gds handoff \
+.PHONY: images scan spares cts route eco eco-clock finish spef views gds handoff \
         check-shift check-xprop check-slvt check-refill check-clock checks check-selftest
 
 # ------------------------------------------------------------------
@@ -30,10 +30,24 @@ $(BUILD)/scan.odb $(BUILD)/scan_chains.txt $(BUILD)/scan.v &: $(BUILD)/stamps/sc
 scan: $(BUILD)/scan.odb
 
 # ------------------------------------------------------------------
+# Spare cells and revision cells
+# ------------------------------------------------------------------
+
+$(BUILD)/stamps/spares.sha256: $(BUILD)/scan.odb flow/spares.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(BUILD)/spares.odb: $(BUILD)/stamps/spares.sha256
+	$(BACKEND_ENV) $(OPENROAD) flow/spares.tcl > $(BUILD)/spares.log 2>&1 \
+	    || { tail -20 $(BUILD)/spares.log; exit 1; }
+	grep "^spares:" $(BUILD)/spares.log
+
+spares: $(BUILD)/spares.odb
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
-$(BUILD)/stamps/cts.sha256: $(BUILD)/scan.odb flow/cts.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
+$(BUILD)/stamps/cts.sha256: $(BUILD)/spares.odb flow/cts.tcl $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts.sha256

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $backend_threads
 
-read_stage $build_dir/scan.odb
+read_stage $build_dir/spares.odb
 read_constraints func
 
 set block [ord::get_db_block]
@@ -468,6 +468,18 @@ report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.rpt
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------
+
+# The spare flops are sinks of the built tree now, and no repair may touch
+# them from here on
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # ------------------------------------------------------------------
 # Timing repair

@@ -145,9 +145,22 @@ foreach {domain count} $chain_plan {
     }
 }
 
+# The revision cells keep both ties, the unused one being what a metal
+# change connects in place of the other, so no tie repair or sweep may
+# touch them or their nets
+foreach inst [$block getInsts] {
+    if {![string match u_ahb.u_rev.u_bit*.u_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 # Ties left without loads by the chains
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]]
     set net [$output getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {

@@ -77,6 +77,89 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_rows 1 
 pdngen
 
 # ------------------------------------------------------------------
+# Stacks at straps over a macro's edge
+# ------------------------------------------------------------------
+
+# pdngen centres its four cuts on the strap, so a strap that overhangs a
+# bank's edge gets no stack. Those crossings take the stacks of the nearest
+# strap of the same net over the same macro, moved to the middle of the
+# overlap.
+set block [ord::get_db_block]
+set added_stacks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+
+        # Extent of the macro's M4 stripes of this net
+        set pin_left  1e12
+        set pin_right -1e12
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne $net} continue
+            foreach pin [[$iterm getMTerm] getMPins] {
+                foreach shape [$pin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "M4"} continue
+                    set box [$inst getBBox]
+                    if {[$inst getOrient] in {MY R180}} {
+                        set left [expr {[$box xMax] - [$shape xMax]}]
+                        set right [expr {[$box xMax] - [$shape xMin]}]
+                    } else {
+                        set left [expr {[$box xMin] + [$shape xMin]}]
+                        set right [expr {[$box xMin] + [$shape xMax]}]
+                    }
+                    set pin_left  [expr {min($pin_left, $left)}]
+                    set pin_right [expr {max($pin_right, $right)}]
+                }
+            }
+        }
+        if {$pin_left > $pin_right} continue
+        set bottom [[$inst getBBox] yMin]
+        set top    [[$inst getBBox] yMax]
+
+        # M9 straps over the stripes, whole or in part
+        set whole {}
+        set partial {}
+        foreach swire [$net getSWires] {
+            foreach strap [$swire getWires] {
+                if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M9"} continue
+                if {[$strap xMax] <= $pin_left || [$strap xMin] >= $pin_right} continue
+                if {[$strap xMin] >= $pin_left && [$strap xMax] <= $pin_right} {
+                    lappend whole $strap
+                } else {
+                    lappend partial $strap
+                }
+            }
+        }
+
+        foreach strap $partial {
+            set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            set model ""
+            foreach other $whole {
+                set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $centre)}]
+                if {$model eq "" || $distance < $model_distance} {
+                    set model $other
+                    set model_distance $distance
+                }
+            }
+            set left  [expr {max([$strap xMin], $pin_left)}]
+            set right [expr {min([$strap xMax], $pin_right)}]
+            set x [expr {($left + $right) / 2}]
+
+            foreach swire [$net getSWires] {
+                foreach via [$swire getWires] {
+                    if {![$via isVia]} continue
+                    lassign [$via getViaXY] via_x via_y
+                    if {$via_x < [$model xMin] || $via_x > [$model xMax] || $via_y < $bottom || $via_y > $top} continue
+                    odb::dbSBox_create $swire [$via getBlockVia] $x $via_y STRIPE
+                    incr added_stacks
+                }
+            }
+        }
+    }
+}
+puts "pdn: $added_stacks vias added at straps over macro edges"
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 

@@ -379,7 +379,7 @@ puts "scan: $flop_count flops ($core_count clk, $fabric_count hclk) in $chain ch
 
 # Ties left without loads
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net NULL
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {

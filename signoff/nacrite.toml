@@ -5,10 +5,16 @@
 include = "signoff/nacrite.limits.toml"
 design  = "design.json"
 
-[files]
+# A metal-only ECO's copy is judged with -D final=FOLDER (and synth=FILE
+# for a functional change)
+[vars]
+final = "build/final"
 synth = "build/synth/nacrite.v"
-odb   = "build/final/nacrite.odb"
-gds   = "build/final/nacrite.gds"
+
+[files]
+synth = "$synth"
+odb   = "$final/nacrite.odb"
+gds   = "$final/nacrite.gds"
 
 # ------------------------------------------------------------------
 # Modes
