@@ -76,7 +76,55 @@ S6     high      ``rst_n`` gates the stream readies and valids             ``rst
                  inside the stream switch's setup window                   behind them
 =====  ========  ========================================================  ===========================================================  ==============================
 
-3 Status
+3 Findings of the Release 1.1 Review
+====================================
+
+Release 1.1 adds spare cells, revision cells and metal-only changes
+(specification, sections 7.4 to 7.6, and the stacks of section 8). Those
+sections were reviewed against the requirements before they were built,
+looking for faults between the spare grid, the macros, rows and grid, the
+ties and scan, the revision cells and the AHB-Lite read path, and what a
+metal change may touch. The table below holds findings M1 to M12.
+
+=====  ========  ========================================================  ===========================================================  ==============================
+ID     Severity  Failing case                                              Fix                                                          Covered by
+=====  ========  ========================================================  ===========================================================  ==============================
+M1     high      A metal-only fix is released on the router's count        The stage's copy gets a ``signoff run --only`` of timing at  scratch ECOs (a) and (b)
+                 alone, so a spare 14 um away in a warp path misses        SS and FF in both modes, routing, antenna, DRC, LVS and
+                 setup, or the deck, LVS or an antenna fails unseen        equivalence, with its own ``--out``
+M2     high      A spare flop on the ungated clock keeps capturing while   Each spare flop takes the clock net that most registers      ``flow/spares.tcl``; clock
+                 its stage is held on a miss, and one beside the AHB       within 15 um use before the tree is built, gated nets        table of the run record
+                 registers gets ``hclk`` for a core fix                    included
+M3     high      Tie repair, the tie sweeps or synthesis drop the unused   Both ties kept in the RTL, set dont-touch from global        ``flow/spares.tcl``; scratch
+                 tie of a revision bit, so no metal change can set the     placement, skipped by the sweeps; the spare stage stops if   ECO (a)
+                 bit                                                       a pair is missing
+M4     medium    A spare flop balanced against the ungated leaves is       Answered by M2, the spare is a sink of its neighbours'       scratch ECO (b), hold at FF
+                 clocked early against its gated neighbours and a fix      gated tree; a fix is timed at FF before release
+                 misses hold at FF
+M5     medium    A used spare flop stays off the chains, so the block is   A fix joins the flop's SE to ``scan_en`` and its SI into     specification 7.4
+                 no longer full scan, and unused spares add faults that    the nearest chain of its clock in the same change; unused
+                 no pattern detects                                        spare faults are left out of coverage
+M6     medium    Equivalence finds 190 registers that the synthesized      Structure and equivalence tried early on run 16's final      trial on run 16; release 1.1
+                 netlist lacks, or timing calls the tied inputs            netlist with spares inserted; the whole sign-off run judges  sign-off run
+                 unconstrained, late in ``make signoff``                   the rest
+M7     medium    The group table reads as area per cell, which puts the    The table gives each row's area; the spare share is          ``make check-spares``
+                 spares above 3%                                           measured from the database
+M8     medium    The 15 um reach is shown to lattice points, while a fix   The stage measures every logic cell against the legalised    ``flow/spares.tcl``; ``make
+                 uses legalised cells that moved                           groups and stops above 15 um; the final database is          check-spares``
+                                                                           measured again
+M9     medium    A stack copied to a strap that overhangs a bank edge      The overlaps are 0.95 to 1.07 um and the four-cut stack      sign-off ``grid``, ``ir`` and
+                 lands past the end of the M4 stripe                       about 0.45 um, centred on the overlap                        ``drc`` on release 1.1
+M10    medium    Spare cells and their clock load add area and power that  Bounded at 1.5 to 3% of the cell area and about 3% of the    area and power of release 1.1
+                 serve no function of the base layers                      clock sinks, for metal-only fixes
+M11    low       With every revision bit on a tie, timing sees a constant  The revision ECO copy times that path with bit 0 on its      scratch ECO (a), timing at SS
+                 and never times the ID read path that a revision makes    TIEHI                                                        and FF
+                 live
+M12    low       The plan lets a metal change rewire M1 while signals      A change routes on M2 to M7 with M1 only for pin access,     specification 7.4 and 7.6
+                 route on M2 to M7, and the group prose differs from its   and the prose names the table's cells
+                 table
+=====  ========  ========================================================  ===========================================================  ==============================
+
+4 Status
 ========
 
 The table below gives the state of each row after run 10, the whole sign-off

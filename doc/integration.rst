@@ -489,7 +489,50 @@ Chains                Clock   Flops a chain                               ``scan
 All 16                both    run 15: 6,939, 6,242 on clk, 697 on hclk
 ====================  ======  ==========================================  ================================
 
-7 Known Limits
+7 Metal-only Fixes
+==================
+
+The block carries spare cells and a metal revision byte (specification,
+sections 7.4 and 7.5), so a fix found after the base layers are made can be
+made in metal. Every logic cell has a spare group within 15 um. A group
+holds 2 INVx1, a BUFx2, a NAND2x1, a NOR2x1, an AND2x2, an AOI21x1, an
+OAI21x1, an AO21x1, an XNOR2x2 and 2 SDFHx1 cells (named
+``spare_gNNN_*``), whose inputs are tied low by the group's two TIELOx1
+cells and whose outputs are open. The spare flops are clocked from the
+clock net of their neighbours and are not on the scan chains.
+
+A fix is made as follows.
+
+1. Write the change as a change list of connections to spare cells, tie
+   cells and existing nets (``tests/cases/metal_eco_*`` hold examples). It
+   may connect and disconnect pins and make new nets, but never adds,
+   removes, moves or swaps a cell.
+2. Write the intended netlist for the equivalence proof, the resynthesised
+   RTL for an RTL-level change or the released netlist with the same change
+   written by hand for a gate-level one.
+3. Run the metal-only ECO stage (``flow/metal_eco.tcl``) on a copy of the
+   released database. It routes only the touched nets, holds every other
+   net's wires, and writes its own database, netlist, GDS and views.
+4. Sign the copy off with ``signoff run signoff/nacrite_metal_eco.toml``,
+   pointed at the copy, the intended netlist and the release, which adds a
+   ``frozen`` check of the base layers and the supply layers to the block's
+   sign-off.
+
+The change may touch the wires and vias of its own nets on M2 to M7 and V1
+to V6, and M1 where the router reaches a pin. Every layer below M1 (well,
+fin, gate, gate cut, active, select and threshold layers, LIG, LISD and V0),
+the supply layers M8, M9, V7 and V8, fill, taps and every cell stay as
+released, and clock nets keep their wires unless the change connects to
+them. A used spare flop also needs its SE joined to ``scan_en`` and its SI
+into the nearest chain of its clock, and the test patterns are made again
+for the changed netlist.
+
+The metal revision is the low byte of the ID register, 0x00 in the base
+layers. Each bit is moved from its TIELOx1 (``u_ahb.u_rev.u_bitN.u_low``)
+to its TIEHIx1 (``u_ahb.u_rev.u_bitN.u_high``), which sit beside the read
+mux, so every metal fix also steps the revision.
+
+8 Known Limits
 ==============
 
 The block meets its throughput only within the limits below, which follow

@@ -13,7 +13,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: images scan spares cts route eco eco-clock finish spef views gds handoff \
-        check-shift check-xprop check-slvt check-refill check-clock checks check-selftest
+        check-shift check-xprop check-slvt check-refill check-clock check-spares checks check-selftest
 
 # ------------------------------------------------------------------
 # Scan chains
@@ -236,15 +236,24 @@ check-clock: $(FINAL)/nacrite.odb $(FINAL)/nacrite_typical.spef $(FINAL)/nacrite
 	    grep -E "^clock |^clock_report" $(BUILD)/reports/clock_$$corner.rpt; \
 	done
 
+# Distance from every logic cell to the nearest spare group, with the
+# histogram and the picture of the groups over the placement
+SPARES := $(BUILD)/reports/spares
+check-spares: $(FINAL)/nacrite.odb scripts/spare_map.tcl scripts/spare_report.py
+	mkdir -p $(SPARES)
+	SPARE_DB=$< SPARE_MAP=$(SPARES)/map.txt $(OPENROAD) scripts/spare_map.tcl > $(SPARES)/map.log 2>&1 \
+	    || { tail -20 $(SPARES)/map.log; exit 1; }
+	python3 scripts/spare_report.py --map $(SPARES)/map.txt --report $(SPARES)/spares.txt --picture $(SPARES)/spares.png
+
 checks: check-shift check-xprop check-slvt check-refill check-clock check-lef check-sdc check-chains check-parent \
-        check-eco-ports
+        check-eco-ports check-spares
 
 # ------------------------------------------------------------------
 # Check self-test
 # ------------------------------------------------------------------
 
 # Each check must reject one bad input: a chain list with two flops
-# swapped, a netlist whose ready flop has no reset, a database that is two
+# swapped, the spare map with every second group left out, a netlist whose ready flop has no reset, a database that is two
 # thirds SLVT, a tap fetch that starts its refill three cycles late, a
 # clock gate fed straight from the port, and from the hand-off views
 # (flow/handoff.mk) an abstract with a moved pin, constraints with a wider
@@ -291,10 +300,13 @@ $(SELFTEST)/gate_on_port.odb: $(FINAL)/nacrite.odb
 	$(OPENROAD) $(@D)/gate_on_port.tcl > $(@D)/gate_on_port.log 2>&1
 
 check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELFTEST)/tap_fetch.v $(BUILD)/scan.v \
-        $(SELFTEST)/gate_on_port.odb
+        $(SELFTEST)/gate_on_port.odb check-spares
 	if python3 scripts/shift_sim.py --netlist $(BUILD)/scan.v --chains $(SELFTEST)/swapped_chains.txt \
 	        > $(SELFTEST)/shift.log; then cat $(SELFTEST)/shift.log; exit 1; fi
 	grep "^shift_sim: FAIL" $(SELFTEST)/shift.log
+	if python3 scripts/spare_report.py --map $(SPARES)/map.txt --report $(SELFTEST)/spares.txt --drop-every 2 \
+	        > $(SELFTEST)/spares.log; then cat $(SELFTEST)/spares.log; exit 1; fi
+	grep "^spare_report: FAIL" $(SELFTEST)/spares.log
 	if python3 scripts/xprop_sim.py --netlist tests/cases/xprop_unreset.v > $(SELFTEST)/xprop.log; then \
 	    cat $(SELFTEST)/xprop.log; exit 1; fi
 	grep "^xprop_sim: FAIL" $(SELFTEST)/xprop.log
