@@ -2,7 +2,7 @@
 # backend.mk  Scan, clock tree, routing, hand-off views and checks
 # ------------------------------------------------------------------
 
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 BACKEND_ENV     := $(FLOW_ENV) BACKEND_THREADS=$(BACKEND_THREADS)
 FINAL           := $(BUILD)/final
 CORNERS         := slow fast

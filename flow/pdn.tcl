@@ -83,11 +83,28 @@ pdngen
 # pdngen centres its four cuts on the strap, so a strap that overhangs a
 # bank's edge gets no stack. Those crossings take the stacks of the nearest
 # strap of the same net over the same macro, moved to the middle of the
-# overlap.
+# overlap. The edge that carries the bank's pins is left without: stacks
+# there block the M5 access to the pins, and the router stopped at 83
+# violations it could not clear.
 set block [ord::get_db_block]
 set added_stacks 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+
+    # Pin edge, from the side of the macro's centre that its signal pins lie on
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_sum 0.0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach pin [[$iterm getMTerm] getMPins] {
+            foreach shape [$pin getGeometry] {
+                set shape_x [expr {([$shape xMin] + [$shape xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+                set pin_sum [expr {$pin_sum + ([$inst getOrient] in {MY R180} ? -$shape_x : $shape_x)}]
+            }
+        }
+    }
+    set pins_west [expr {$pin_sum < 0}]
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
 
@@ -133,6 +150,11 @@ foreach inst [$block getInsts] {
 
         foreach strap $partial {
             set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            if {($centre < $centre_x) == $pins_west} {
+                puts [format "pdn: no stack at the pin edge of %s, %s strap at x = %.3f um" \
+                    [$inst getName] $net_name [expr {$centre / 1000.0}]]
+                continue
+            }
             set model ""
             foreach other $whole {
                 set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $centre)}]

@@ -83,9 +83,12 @@ if {$antenna_nets > 0} {
 # Detailed route
 # ------------------------------------------------------------------
 
+# Each iteration's markers are written too, so a route that stops
+# converging can be read and stopped early
 detailed_route \
     -droute_end_iter $route_iterations \
     -output_drc $report_dir/route_drc.rpt \
+    -drc_report_iter_step 1 \
     -verbose 1
 set markers [marker_count $report_dir/route_drc.rpt]
 set antenna_nets [check_antennas -report_file $report_dir/route_antenna.rpt]
