@@ -454,11 +454,14 @@ stacks to M9 straps running north-south, and M8 straps run east-west between
 the M9 straps. The macros' M4 supply stripes are joined by via stacks from
 the M9 straps that cross them, four cuts a layer at each crossing, so that
 no pad on M5 to M8 is wider than those layers allow across their direction
-(M5.W.2 and M7.W.2). Eight of these crossings (the straps that overhang the
-east and west edges of the four source banks) lie 0.95 to 1.07 um onto the
-macro, where pdngen, which centres its four cuts on the strap, places none, so
-``flow/pdn.tcl`` copies the stacks of the nearest strap of the same net
-over the same macro to the middle of the overlap. The block is fed from its
+(M5.W.2 and M7.W.2). Eight of these crossings, the straps that overhang the
+east and west edges of the four source banks, lie only 0.95 to 1.07 um onto
+the macro, where pdngen, which centres its four cuts on the strap, places
+none. ``flow/pdn.tcl`` copies the stacks of the nearest strap of the same
+net over the same macro to the middle of the overlap at the four crossings
+on the banks' outer edges. The four on the edges that carry the banks' pins
+stay without a stack, because the pads on M5 to M8 would stand where the
+router reaches the pins from M5. The block is fed from its
 M9 straps at the
 parent's bump points, modelled as one feed point per rail every 50 um, 12 a
 rail (``signoff/nacrite.toml``, ``[power]``).
