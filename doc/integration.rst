@@ -75,13 +75,14 @@ SPEF with the block's constraints, derates included, and no clock
 uncertainty:
 
 - each data input has ``setup_rising`` and ``hold_rising`` arcs to its clock
-  pin, rise and fall, as tables over the transition at the pin (5 to
-  160 ps): the setup or hold that the block asks of a transition at the pin
-  against the clock edge at its clock pin;
+  pin, rise and fall, as tables over the transition at the clock pin and
+  the transition at the data pin (5 to 160 ps): the setup or hold that the
+  block asks of a transition at the pin against the clock edge at its clock
+  pin;
 - each output has a ``rising_edge`` arc from its clock pin, delay and
-  transition as tables over the load outside the pin (0.25 to 64 fF). The
-  arcs include the block's own wire, so output pins have no capacitance of
-  their own;
+  transition as tables over the transition at the clock pin and the load
+  outside the pin (0.25 to 64 fF). The arcs include the block's own wire, so
+  output pins have no capacitance of their own;
 - ``nacrite_CORNER.lib`` carries the late clock-to-output, for the
   maximum-delay analysis, and ``nacrite_CORNER_min.lib`` the early one, for
   the minimum-delay analysis. Both carry the same check arcs. The parent
@@ -93,6 +94,31 @@ uncertainty:
   gates' capacitance ranges in ``nacrite_CORNER.lib`` and at the low end in
   ``nacrite_CORNER_min.lib``, as flat timing reads them in each analysis.
 
+Each clock pin's tables have six transitions at each corner, over the range
+of section 3.1. They were timed with ``BUFx12_ASAP7_75t_L``, the block's own
+clock buffer, driving the pin through parent wiring, from the buffer's edge
+on the bare pin up to the limit. Every arc counts from that edge at the pin,
+so the driver's delay is the parent's. A parent's timer sees the pin as one
+capacitance, the whole clock net in ``nacrite_CORNER.lib`` and the near end
+of the net's pi model in ``nacrite_CORNER_min.lib``, as listed below. Flat
+timing loads the driver with an effective capacitance between the two, so the
+driver's delay comes out no shorter than flat in the maximum-delay analysis
+and no longer in the minimum-delay one. The tables are indexed by the
+transition that the buffer gives that one capacitance. The setup and early
+clock-to-output tables therefore have a sharper index than the hold and late
+clock-to-output tables, and each table states its own. Both views carry the
+limit as the ``max_transition`` of ``clk`` and ``hclk``. Other drivers than
+``BUFx12_ASAP7_75t_L`` have not been measured against flat timing.
+
+The clock pins' capacitances are listed below, at SS, TT and FF.
+
+========  ================================  ================================
+Pin       ``nacrite_CORNER.lib``            ``nacrite_CORNER_min.lib``
+========  ================================  ================================
+``clk``   run 16: 11.55, 11.64, 11.78 fF    run 16: 2.24, 2.25, 2.27 fF
+``hclk``  run 16: 5.00, 5.09, 5.23 fF       run 16: 0.69, 0.70, 0.71 fF
+========  ================================  ================================
+
 Every arc carries the block's own on-chip variation (5% on cells and nets,
 10% on the SRAM macros, early and late), so the parent puts no derate on the
 block's cell and keeps its own on its cells and nets:
@@ -100,10 +126,11 @@ block's cell and keeps its own on its cells and nets:
 ``-cell_check``, on the block's instance. The arcs carry no clock
 uncertainty; the parent applies its own. The clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs give the block's insertion delay without
-derate, earliest and latest register, which a parent's clock tree builder
-can take as the insertion delay of the pin (section 3.1). ``rst_n`` has a
-setup arc only: the bound of one core period that the SDC puts on it, with no
-clock latency. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs,
+derate, earliest and latest register, for an ideal edge at the pin, which a
+parent's clock tree builder can take as the insertion delay of the pin
+(section 3.1). ``rst_n`` has a setup arc only: the bound of one core period
+that the SDC puts on it, with no clock latency. ``scan_en`` and
+``test_mode`` are held at 0 and have no arcs,
 and the unused inputs (``ahb_burst``, ``ahb_prot``, ``ahb_trans[0]`` and 13
 bits of ``task_tdata``) reach no register. Setup is timed with
 ``nacrite_ss.lib`` and hold with ``nacrite_ff_min.lib`` and
@@ -210,7 +237,7 @@ clocked at that mean arrival. The block's ``clk`` and ``hclk`` pins are then
 reached earlier than the parent's own registers by the block's mean insertion
 delay. The figures are listed below. The arrivals are the sign-off's, with
 the SDC's ``BUFx2_ASAP7_75t_R`` driving the clock pin, whereas the Liberty
-views are written without that driver.
+views count from the edge at the pin and are indexed by its transition.
 
 ======================================================  ==========================  ==========================
 Figure                                                  ``clk``                     ``hclk``
@@ -227,6 +254,23 @@ Skew over every clock sink, TT and SS                   run 16: 38.9, 50.4 ps   
 
 The figures over every clock sink come from ``scripts/clock_report.tcl`` on
 the final database.
+
+The parent must bring ``clk`` and ``hclk`` to their pins with a transition
+of at most 80 ps at SS, TT and FF, 10% to 90%, as its timer reads the pin
+with the Liberty views. At TT the kit's sign-off holds every clock pin to
+60 ps, inside this limit. The views' tables cover the ranges below, from
+the edge of ``BUFx12_ASAP7_75t_L`` on the bare pin to the limit, and a
+sharper edge is read by extrapolation. The parent wiring that takes the pin
+to the limit behind that buffer is listed beside them.
+
+======  ==========================  ==========================  ===========================
+Corner  ``clk``                     ``hclk``                    Wiring for the limit,
+                                                                ``clk``, ``hclk``
+======  ==========================  ==========================  ===========================
+SS      run 16: 20.9 to 80 ps       run 16: 14.3 to 80 ps       run 16: 57.7, 64.3 fF
+TT      run 16: 14.5 to 80 ps       run 16: 10.0 to 80 ps       run 16: 93.1, 99.6 fF
+FF      run 16: 11.3 to 80 ps       run 16: 8.0 to 80 ps        run 16: 127.7, 134.2 fF
+======  ==========================  ==========================  ===========================
 
 3.2 Port Budgets
 ----------------
@@ -269,39 +313,62 @@ synchronizer and removes its hold check.
 The Liberty views of section 1.2 are the parent's sign-off views of the
 block's port paths in ``func``. ``make check-parent`` measured them: it
 times a small parent with a register on each registered port (the stream
-and AHB-Lite ports, 403 of them with a path), clocked at the middle of the
-block's insertion delay, once with the views and once flat with
-``nacrite.v`` and the SPEF, one corner a session, and compares every port's
-worst setup and hold slack. The view runs read ``nacrite_CORNER.lib`` as the
+and AHB-Lite ports, 403 of them with a path), once with the views and once
+flat with ``nacrite.v`` and the SPEF, one corner and clock edge a session,
+and compares every port's worst setup and hold slack. The parent drives
+``clk`` and ``hclk`` through ``BUFx12_ASAP7_75t_L`` and clocks its own
+registers at the middle of the block's insertion delay, behind a second such
+buffer on the same wiring. The view runs read ``nacrite_CORNER.lib`` as the
 maximum library and ``nacrite_CORNER_min.lib`` as the minimum one and put no
 derate on the block's cell; the flat runs carry the block's derates. The
 check fails where a port's slack with the views is more than 0.5 ps above
-the flat slack or more than 20 ps below it. In run 16 every port's view
-slack was within the figures below of the flat one (view less flat; a
-positive figure is optimism):
+the flat slack or more than 20 ps below it, and where the limit edge does
+not reach the pins within 1 ps under the limit of section 3.1 as the view
+runs read them.
 
-============  =====  ===================  ===================
-Port group    Check  SS                   FF
-============  =====  ===================  ===================
-Stream in     setup  -0.35 to -0.04 ps    -0.36 to -0.06 ps
-Stream in     hold   +0.04 to +0.31 ps    +0.07 to +0.28 ps
-Stream out    setup  -0.00 to +0.02 ps    -0.03 to +0.02 ps
-Stream out    hold   -0.00 to +0.01 ps    -0.02 to +0.01 ps
-AHB-Lite in   setup  -0.30 to -0.16 ps    -0.18 to -0.08 ps
-AHB-Lite in   hold   +0.04 to +0.24 ps    +0.02 to +0.17 ps
-AHB-Lite out  setup  -0.01 to +0.00 ps    -0.03 to +0.02 ps
-AHB-Lite out  hold   -0.01 to +0.01 ps    -0.00 to +0.01 ps
-============  =====  ===================  ===================
+The two clock edges are listed below, with the late transition at the pins
+as the view runs and the flat runs read it.
 
-The inputs' hold reads up to 0.3 ps better with the views: the view puts
-each input's wiring on the parent's driver as one lumped capacitance, which
-the wire's resistance shields in part in flat timing. Flat timing stays the
-check that measured the views, and a parent that times the block flat puts
-the block's port-node coupling on its own nets (section 1.2). Scan shift is
-timed flat (section 1.2). Release 1.0's views, written by
-``write_timing_model`` alone, read port setup up to 44 ps and output hold up
-to 499 ps better than flat timing on run 16's block, and are the check's
-failing case (``runs/release_1.0.1.rst``).
+=======  ==========================  ==============================  ==============================
+Edge     Parent wiring, ``clk``,     Transition at ``clk``,          Transition at ``clk``,
+         ``hclk``                    ``hclk``, SS, view (flat)       ``hclk``, FF, view (flat)
+=======  ==========================  ==============================  ==============================
+Direct   none                        run 16: 20.9, 15.0 ps           run 16: 11.3, 8.0 ps
+                                     (20.9, 14.9 ps)                 (8.7, 7.9 ps)
+Limit    57.4, 63.9 fF at SS;        run 16: 79.7, 79.6 ps           run 16: 79.7, 79.7 ps
+         127.2, 133.7 fF at FF       (81.6, 81.2 ps)                 (80.8, 80.7 ps)
+=======  ==========================  ==============================  ==============================
+
+In run 16 every port's view slack was within the figures below of the flat
+one (view less flat; a positive figure is optimism).
+
+============  =====  ==================  ==================  ==================  ==================
+Port group    Check  SS, direct          SS, limit           FF, direct          FF, limit
+============  =====  ==================  ==================  ==================  ==================
+Stream in     setup  -2.90 to -2.59 ps   -3.54 to -3.23 ps   -1.14 to -0.83 ps   -1.93 to -1.62 ps
+Stream in     hold   -3.09 to -2.82 ps   -0.74 to -0.47 ps   -2.02 to -1.81 ps   -0.31 to -0.10 ps
+Stream out    setup  -3.13 to -3.10 ps   -0.78 to -0.75 ps   -2.12 to -2.07 ps   -0.41 to -0.36 ps
+Stream out    hold   -2.56 to -2.54 ps   -3.20 to -3.18 ps   -0.80 to -0.77 ps   -1.58 to -1.55 ps
+AHB-Lite in   setup  -2.27 to -2.13 ps   -1.96 to -1.82 ps   -1.04 to -0.94 ps   -1.03 to -0.92 ps
+AHB-Lite in   hold   -0.48 to -0.28 ps   -0.02 to +0.18 ps   -0.45 to -0.30 ps   -0.02 to +0.14 ps
+AHB-Lite out  setup  -0.53 to -0.52 ps   -0.07 to -0.06 ps   -0.50 to -0.45 ps   -0.06 to -0.02 ps
+AHB-Lite out  hold   -1.98 to -1.97 ps   -1.67 to -1.66 ps   -0.86 to -0.85 ps   -0.84 to -0.83 ps
+============  =====  ==================  ==================  ==================  ==================
+
+The views read the port paths up to 3.5 ps worse than flat timing, mostly
+because each view gives the parent's buffer the end of the clock pin's
+capacitance that costs slack in its analysis (section 1.2). The gap is
+widest on ``clk``, whose net to the root buffer (10.4 fF behind 1.9 kohm)
+shields more of its capacitance. The AHB-Lite inputs' hold reads up to
+0.2 ps better with the views on the limit edge: the view puts each input's
+wiring on the parent's driver as one lumped capacitance, which the wire's
+resistance shields in part in flat timing. Flat timing stays the check that
+measured the views, and a parent that times the block flat puts the block's
+port-node coupling on its own nets (section 1.2). Scan shift is timed flat
+(section 1.2). Release 1.0's views, written by ``write_timing_model`` alone,
+read port setup up to 59 ps, input hold up to 29 ps and output hold up to
+497 ps better than flat timing on run 16's block at these edges, and are the
+check's failing case.
 
 Flat timing at a parent reads hold inside a block a few picoseconds worse
 than timing of the block alone. The margin that the block leaves for this
@@ -311,7 +378,7 @@ and the difference that the same check measured are listed below.
 Figure                                                        Value                       Measured by
 ============================================================  ==========================  ================================================
 Hold margin left inside the block, worst at SS and FF         run 16: 14.2, 6.8 ps        sign-off ``slack`` on the extracted layout
-Internal hold, flat less the block alone, SS and FF           run 16: +0.1, +0.0 ps       ``make check-parent``
+Internal hold, flat less the block alone, SS and FF           run 16: +0.1, +0.0 ps       ``make check-parent``, either edge
 ============================================================  ==========================  ================================================
 
 The margin follows the 5 ps floor that the block keeps beyond its 8 ps

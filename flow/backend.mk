@@ -332,11 +332,13 @@ check-selftest: $(SELFTEST)/swapped_chains.txt $(SELFTEST)/slvt_heavy.odb $(SELF
 	grep "^shift_sim: FAIL" $(SELFTEST)/handoff_shift.log
 	mkdir -p $(SELFTEST)/parent
 	if python3 scripts/parent_summary.py --runs $(PARENT) --block $(SELFTEST)/block \
-	        --reports $(SELFTEST)/parent --corners fast > $(SELFTEST)/parent.log; then cat $(SELFTEST)/parent.log; exit 1; fi
-	grep "^parent_timing: FAIL, FF block hold" $(SELFTEST)/parent.log
+	        --reports $(SELFTEST)/parent --corners fast --edges direct > $(SELFTEST)/parent.log; then \
+	    cat $(SELFTEST)/parent.log; exit 1; fi
+	grep "^parent_timing: FAIL, FF direct block hold" $(SELFTEST)/parent.log
 	mkdir -p $(SELFTEST)/parent_1.0/reports
 	if python3 scripts/parent_summary.py --views $(SELFTEST)/parent_1.0 --runs $(PARENT) --block $(CHECK_DIR)/sdc \
-	        --reports $(SELFTEST)/parent_1.0/reports --corners $(CORNERS) > $(SELFTEST)/parent_1.0.log; then \
+	        --reports $(SELFTEST)/parent_1.0/reports --corners $(CORNERS) --edges $(PARENT_EDGES) \
+	        --limit $(PARENT_LIMIT) > $(SELFTEST)/parent_1.0.log; then \
 	    cat $(SELFTEST)/parent_1.0.log; exit 1; fi
 	grep -m 3 "^parent_timing: FAIL, .* optimistic by" $(SELFTEST)/parent_1.0.log
 	if python3 scripts/compare_slacks.py --tolerance 1.0 --label check_eco_ports --figures hold_inputs hold_outputs \

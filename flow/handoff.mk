@@ -211,35 +211,50 @@ PARENT_SDC_FAST  ?= views/nacrite_func_ff.sdc
 PARENT_ENV        = LIB_DIR=$(BUILD)/lib PARENT_NETLIST=$(PARENT)/nacrite_parent.v \
                     BLOCK_NETLIST=$(FINAL)/nacrite.v
 
+# Clock edges at the block's clock pins. The parent drives clk and hclk
+# through the block's own clock buffer, BUFx12_ASAP7_75t_L, with parent
+# wiring between buffer and pin in fF (clk, then hclk), by edge and corner:
+# none on the direct edge, and on the limit edge what takes the pin to just
+# under the 80 ps that the integration notes allow. The wiring follows the
+# clock nets of run 16, so each limit edge's view run must read both pins
+# within 1 ps under 80 ps, or the check fails.
+PARENT_EDGES := direct limit
+PARENT_WIRES := direct_slow=0,0 direct_fast=0,0 limit_slow=57.4,63.9 limit_fast=127.2,133.7
+PARENT_LIMIT := limit=80
+PARENT_SPEFS := $(foreach wire,$(PARENT_WIRES),$(PARENT)/nacrite_parent_$(firstword $(subst =, ,$(wire))).spef \
+                    $(PARENT)/nacrite_parent_$(firstword $(subst =, ,$(wire)))_flat.spef)
+run_part      = $(word $(1),$(subst _, ,$(2)))
+
 # The three corners' SPEF files are extracted with the kit's one set of rules
 # and hold the same capacitances, so the parent's nets take the slow one's
-$(PARENT)/nacrite_parent.v $(PARENT)/nacrite_parent.spef $(PARENT)/nacrite_parent_flat.spef &: $(FINAL)/nacrite.v \
-        $(FINAL)/nacrite_slow.spef scripts/parent_netlist.py
+$(PARENT)/nacrite_parent.v $(PARENT_SPEFS) &: $(FINAL)/nacrite.v $(FINAL)/nacrite_slow.spef scripts/parent_netlist.py
 	mkdir -p $(PARENT)
 	python3 scripts/parent_netlist.py --netlist $< --block-spef $(FINAL)/nacrite_slow.spef \
-	    --out $(PARENT)/nacrite_parent.v --spef $(PARENT)/nacrite_parent.spef --flat-spef $(PARENT)/nacrite_parent_flat.spef
+	    --out $(PARENT)/nacrite_parent.v --spef $(PARENT)/nacrite_parent --clock-wire $(PARENT_WIRES)
 
-# One session a kind and corner: view_slow, flat_fast and so on
+# One session a kind, corner and edge: view_slow_direct, flat_fast_limit and
+# so on
 $(PARENT)/%.txt: $(PARENT)/nacrite_parent.v $(PARENT_VIEW_SLOW) $(PARENT_VIEW_FAST) $(PARENT_MIN_SLOW) $(PARENT_MIN_FAST) \
         $(PARENT_SDC_SLOW) $(PARENT_SDC_FAST) \
         $(FINAL)/nacrite.v $(foreach corner,$(CORNERS),$(FINAL)/nacrite_$(corner).spef) scripts/parent_timing.tcl
-	$(PARENT_ENV) PARENT_KIND=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	    PARENT_SPEF=$(PARENT)/nacrite_parent$(if $(filter flat_%,$*),_flat).spef \
-	    PARENT_VIEW=$(if $(filter %_slow,$*),$(PARENT_VIEW_SLOW),$(PARENT_VIEW_FAST)) \
-	    PARENT_VIEW_MIN=$(if $(filter %_slow,$*),$(PARENT_MIN_SLOW),$(PARENT_MIN_FAST)) PARENT_PORTS=$(PARENT)/$*_ports.txt \
-	    PARENT_SDC=$(if $(filter %_slow,$*),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
-	    BLOCK_SPEF=$(FINAL)/nacrite_$(word 2,$(subst _, ,$*)).spef PARENT_FIGURES=$@ PARENT_REPORT=$(PARENT)/$*.rpt \
+	$(PARENT_ENV) PARENT_KIND=$(call run_part,1,$*) CORNER=$(call run_part,2,$*) \
+	    PARENT_SPEF=$(PARENT)/nacrite_parent_$(call run_part,3,$*)_$(call run_part,2,$*)$(if $(filter flat_%,$*),_flat).spef \
+	    PARENT_VIEW=$(if $(filter slow,$(call run_part,2,$*)),$(PARENT_VIEW_SLOW),$(PARENT_VIEW_FAST)) \
+	    PARENT_VIEW_MIN=$(if $(filter slow,$(call run_part,2,$*)),$(PARENT_MIN_SLOW),$(PARENT_MIN_FAST)) \
+	    PARENT_SDC=$(if $(filter slow,$(call run_part,2,$*)),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
+	    BLOCK_SPEF=$(FINAL)/nacrite_$(call run_part,2,$*).spef PARENT_PORTS=$(PARENT)/$*_ports.txt \
+	    PARENT_FIGURES=$@ PARENT_REPORT=$(PARENT)/$*.rpt \
 	    sta -no_init -exit scripts/parent_timing.tcl > $(PARENT)/$*.log 2>&1 \
 	    || { tail -20 $(PARENT)/$*.log; exit 1; }
 	grep "^parent_timing:" $(PARENT)/$*.log
 
-PARENT_RUNS := $(foreach corner,$(CORNERS),$(PARENT)/view_$(corner).txt $(PARENT)/flat_$(corner).txt \
-                   $(CHECK_DIR)/sdc/block_func_$(corner).txt)
+PARENT_RUNS := $(foreach corner,$(CORNERS),$(CHECK_DIR)/sdc/block_func_$(corner).txt \
+                   $(foreach edge,$(PARENT_EDGES),$(PARENT)/view_$(corner)_$(edge).txt $(PARENT)/flat_$(corner)_$(edge).txt))
 
 check-parent: $(PARENT_RUNS)
 	mkdir -p $(REPORTS)
 	python3 scripts/parent_summary.py --runs $(PARENT) --block $(CHECK_DIR)/sdc --reports $(REPORTS) \
-	    --corners $(CORNERS)
+	    --corners $(CORNERS) --edges $(PARENT_EDGES) --limit $(PARENT_LIMIT)
 
 # ------------------------------------------------------------------
 # Self-test inputs of the hand-off checks
@@ -279,16 +294,20 @@ $(SELFTEST)/block/block_func_fast.txt: $(CHECK_DIR)/sdc/block_func_fast.txt
 
 # The parent check's failing case: release 1.0's views (views/ at commit
 # 419a7ff, copied into tests/cases/views_1.0/), written by write_timing_model
-# alone, timed as views of this release are and judged against this
-# release's flat runs. Each view serves both analyses, as it then did.
+# alone, timed at both clock edges as views of this release are and judged
+# against this release's flat runs. Each view serves both analyses, as it
+# then did.
 OLD_VIEWS := tests/cases/views_1.0
 $(SELFTEST)/parent_1.0/view_%.txt: $(PARENT)/nacrite_parent.v $(OLD_VIEWS)/nacrite_ss.lib $(OLD_VIEWS)/nacrite_ff.lib \
         $(PARENT_SDC_SLOW) $(PARENT_SDC_FAST) scripts/parent_timing.tcl
 	mkdir -p $(@D)
-	$(PARENT_ENV) PARENT_KIND=view CORNER=$* PARENT_SPEF=$(PARENT)/nacrite_parent.spef \
-	    PARENT_VIEW=$(OLD_VIEWS)/nacrite_$(call short_corner,$*).lib PARENT_VIEW_MIN=$(OLD_VIEWS)/nacrite_$(call short_corner,$*).lib \
-	    PARENT_PORTS=$(@D)/view_$*_ports.txt PARENT_SDC=$(if $(filter slow,$*),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
-	    BLOCK_SPEF=$(FINAL)/nacrite_$*.spef PARENT_FIGURES=$@ PARENT_REPORT=$(@D)/view_$*.rpt \
+	$(PARENT_ENV) PARENT_KIND=view CORNER=$(call run_part,1,$*) \
+	    PARENT_SPEF=$(PARENT)/nacrite_parent_$(call run_part,2,$*)_$(call run_part,1,$*).spef \
+	    PARENT_VIEW=$(OLD_VIEWS)/nacrite_$(call short_corner,$(call run_part,1,$*)).lib \
+	    PARENT_VIEW_MIN=$(OLD_VIEWS)/nacrite_$(call short_corner,$(call run_part,1,$*)).lib \
+	    PARENT_SDC=$(if $(filter slow,$(call run_part,1,$*)),$(PARENT_SDC_SLOW),$(PARENT_SDC_FAST)) \
+	    BLOCK_SPEF=$(FINAL)/nacrite_$(call run_part,1,$*).spef PARENT_PORTS=$(@D)/view_$*_ports.txt \
+	    PARENT_FIGURES=$@ PARENT_REPORT=$(@D)/view_$*.rpt \
 	    sta -no_init -exit scripts/parent_timing.tcl > $(@D)/view_$*.log 2>&1 \
 	    || { tail -20 $(@D)/view_$*.log; exit 1; }
 
@@ -300,6 +319,7 @@ $(SELFTEST)/eco_figures_fast.txt: $(BUILD)/eco/changes_fast.txt
 
 # The recipe that expects each FAIL line is check-selftest's, in backend.mk
 check-selftest: $(SELFTEST)/pin_moved.lef $(SELFTEST)/sdc/handoff_func_fast.txt $(CHECK_DIR)/sdc/block_func_fast.txt \
-                $(SELFTEST)/swapped_handoff_chains.txt $(SELFTEST)/block/block_func_fast.txt $(PARENT)/view_fast.txt \
-                $(PARENT)/flat_fast.txt $(PARENT)/flat_slow.txt $(CHECK_DIR)/sdc/block_func_slow.txt \
-                $(foreach corner,$(CORNERS),$(SELFTEST)/parent_1.0/view_$(corner).txt) $(SELFTEST)/eco_figures_fast.txt
+                $(SELFTEST)/swapped_handoff_chains.txt $(SELFTEST)/block/block_func_fast.txt $(PARENT)/view_fast_direct.txt \
+                $(foreach corner,$(CORNERS),$(foreach edge,$(PARENT_EDGES),$(PARENT)/flat_$(corner)_$(edge).txt \
+                    $(SELFTEST)/parent_1.0/view_$(corner)_$(edge).txt)) \
+                $(CHECK_DIR)/sdc/block_func_slow.txt $(SELFTEST)/eco_figures_fast.txt

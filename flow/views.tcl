@@ -14,7 +14,9 @@
 # model's frame, times every arc itself with the SDC's derates in place,
 # and flow/view_liberty.py writes the views from both:
 #   nacrite_CORNER.lib      setup and hold arcs of the inputs against the
-#                           transition at the pin; late clock-to-output
+#                           transitions at the clock pin and at the input;
+#                           late clock-to-output against the transition at
+#                           the clock pin and the load
 #   nacrite_CORNER_min.lib  the same check arcs; early clock-to-output, for
 #                           the parent's minimum-delay (hold) analysis
 # Every arc carries the block's own derate, so the parent puts none on
@@ -103,10 +105,10 @@ close $file
 # Measurement
 # ------------------------------------------------------------------
 
-# Input transitions of the check tables and output loads of the delay
-# tables, in ps and fF. The loads are those on the block's pin, outside it:
-# the view's output pins have no capacitance of their own, since each arc
-# already drives the block's own wire.
+# Table indexes in ps and fF: the transition at the data inputs and the
+# load on each output pin, outside it. The view's output pins have no
+# capacitance of their own, since each arc already drives the block's own
+# wire. The clock pins' transitions follow below.
 set transitions {5 10 20 40 80 160}
 set loads       {0.25 0.5 1 2 4 8 16 32 64}
 
@@ -114,20 +116,34 @@ set loads       {0.25 0.5 1 2 4 8 16 32 64}
 # reaches it at the clock's edge at the block's clock pin: with an input
 # delay of zero and no uncertainty, setup = period - slack and hold =
 # -slack. A clock-to-output arc is the arrival at the pin: with an output
-# delay of zero, late = period - setup slack and early = hold slack.
+# delay of zero, late = period - setup slack and early = hold slack. The
+# port delays leave out the clocks' source latency, which takes the clock
+# driver's delay off the clock paths below.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 dict for {name clock} $inputs {
-    set_input_delay 0 -clock $clock [get_ports $name]
+    set_input_delay 0 -clock $clock -source_latency_included [get_ports $name]
 }
 dict for {name clock} $outputs {
-    set_output_delay 0 -clock $clock [get_ports $name]
+    set_output_delay 0 -clock $clock -source_latency_included [get_ports $name]
 }
 
-proc slack {args} {
-    set paths [find_timing_paths -group_path_count 1 -endpoint_path_count 1 {*}$args]
+proc period {clock} {
+    return [get_property [get_clocks $clock] period]
+}
+
+# Slack at a port, by the edge at the port, or "" where no path is timed
+proc port_slack {port delay rf} {
+    set value [get_property $port slack_${delay}_$rf]
+    if {abs($value) > 1e29} {
+        return ""
+    }
+    return $value
+}
+
+proc path_slack {args} {
     set worst ""
-    foreach path $paths {
+    foreach path [find_timing_paths -group_path_count 1 -endpoint_path_count 1 {*}$args] {
         set value [get_property $path slack]
         if {$worst eq "" || $value < $worst} {
             set worst $value
@@ -136,38 +152,212 @@ proc slack {args} {
     return $worst
 }
 
-proc period {clock} {
-    return [get_property [get_clocks $clock] period]
+# The arcs are read as port slacks, one timing update for each table point
+# in place of a path search for each arc. A port slack counts every path
+# through the port, so at the first point each must equal the worst path
+# between the port and its own clock, which is what the arc stands for.
+proc same_slack {name delay rf port_value path_value} {
+    if {($port_value eq "") != ($path_value eq "")
+        || ($port_value ne "" && abs($port_value - $path_value) > 0.01)} {
+        error "views: $name $rf $delay slack is '$port_value' at the port and '$path_value' on its clock's paths"
+    }
+}
+
+# ------------------------------------------------------------------
+# Clock edges
+# ------------------------------------------------------------------
+
+# Each clock pin is driven by the block's own clock buffer through parent
+# wiring, as a parent drives it. Behind an ideal edge at the pin, OpenSTA
+# times the wire to the root buffer as a step response, about 4 ps less
+# than flat timing behind a buffer at FF with an 80 ps edge. The wiring is
+# a capacitance added to the near end of the clock net's pi model, so the
+# parasitics need not be read again for each edge.
+#
+# A parent's timer sees the pin as the view's one capacitance and gives it
+# a sharper transition than the buffer gives the real net (1.5 ps less at
+# 80 ps). The tables are therefore indexed by the transition on the view's
+# capacitance with the same wiring, the whole net late and its near end
+# early. The edges run in equal ratios from the buffer's own, with no
+# wiring, to the 80 ps that the integration notes allow.
+set clock_driver  BUFx12_ASAP7_75t_L
+set slowest_clock 80.0
+set clock_points  6
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_ports [get_full_name $source]]
+        set clock_of([get_full_name $source]) [get_property $clock name]
+    }
+}
+set_driving_cell -lib_cell $clock_driver -pin Y -input_transition_rise 0 -input_transition_fall 0 $clock_ports
+
+# Pi model and Elmore delays of each clock net as read, and the pin's
+# capacitance in each view
+foreach port $clock_ports {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    get_property $pin slew_max_rise
+    set clock_loads($name) [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    foreach rf {rise fall} {
+        foreach delay {max min} {
+            set pi($name,$rf,$delay) [sta::find_pi_elmore $pin $rf $delay]
+            if {[llength $pi($name,$rf,$delay)] != 3} {
+                error "views: $name has no reduced parasitics"
+            }
+            foreach load $clock_loads($name) {
+                set elmore($name,[get_full_name $load],$rf,$delay) [sta::find_elmore $pin $load $rf $delay]
+            }
+        }
+    }
+    lassign $pi($name,rise,max) near resistance far
+    set pin_cap($name,max) [expr {$near + $far}]
+    set pin_cap($name,min) [tcl::mathfunc::min [lindex $pi($name,rise,min) 0] [lindex $pi($name,fall,min) 0]]
+}
+
+# Wiring in fF on a clock pin, as the net drives it, as the driver alone
+# drives it (which leaves the driver's delay at the gates), or as the
+# view's capacitance
+proc drive_clock {port wire as} {
+    global pi elmore clock_loads pin_cap
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    foreach rf {rise fall} {
+        foreach delay {max min} {
+            lassign $pi($name,$rf,$delay) near resistance far
+            if {$as eq "view"} {
+                set near $pin_cap($name,$delay)
+                set resistance 0.0
+                set far 0.0
+            }
+            sta::set_pi_model_cmd $pin $rf $delay [expr {$near + $wire * 1e-15}] $resistance $far
+            foreach load $clock_loads($name) {
+                set value [expr {$as eq "net" ? $elmore($name,[get_full_name $load],$rf,$delay) : 0.0}]
+                sta::set_elmore_cmd $pin $load $rf $delay $value
+            }
+        }
+    }
+}
+
+proc clock_slew {port delay} {
+    return [get_property [sta::get_port_pin $port] slew_${delay}_rise]
+}
+
+# Edges of each clock, the wiring that gives each, and the driver's delay
+# at each, rise and fall, early and late
+foreach port $clock_ports {
+    set name [get_full_name $port]
+    drive_clock $port 0 view
+    set sharpest [clock_slew $port max]
+    if {$sharpest >= $slowest_clock} {
+        error "views: $clock_driver gives $name a $sharpest ps edge, above $slowest_clock ps"
+    }
+    set clock_wires($name) {}
+    for {set point 0} {$point < $clock_points} {incr point} {
+        set target [expr {$sharpest * pow($slowest_clock / $sharpest, double($point) / ($clock_points - 1))}]
+        set low 0.0
+        set high [expr {$point ? 1.0 : 0.0}]
+        drive_clock $port $high view
+        while {[clock_slew $port max] < $target - 1e-4} {
+            set low $high
+            set high [expr {2 * $high}]
+            drive_clock $port $high view
+        }
+        while {$high - $low > 1e-4} {
+            set middle [expr {($low + $high) / 2}]
+            drive_clock $port $middle view
+            if {[clock_slew $port max] < $target} {
+                set low $middle
+            } else {
+                set high $middle
+            }
+        }
+        drive_clock $port $high view
+        lappend clock_wires($name) $high
+        lappend clock_edges($name,late) [format %.3f [clock_slew $port max]]
+        lappend clock_edges($name,early) [format %.3f [clock_slew $port min]]
+        drive_clock $port $high driver
+        set load [lindex $clock_loads($name) 0]
+        foreach rf {rise fall} {
+            lappend driver_delays($name,$rf,max) [get_property $load arrival_max_$rf]
+            lappend driver_delays($name,$rf,min) [get_property $load arrival_min_$rf]
+        }
+        drive_clock $port $high net
+        lappend net_edges($name) [clock_slew $port max]
+    }
+}
+
+# Each clock's edge by its number, with the driver's delay taken off the
+# clock's paths as a negative source latency
+proc clock_edge {point} {
+    global clock_ports clock_of clock_wires driver_delays net_edges
+    foreach port $clock_ports {
+        set name [get_full_name $port]
+        drive_clock $port [lindex $clock_wires($name) $point] net
+        foreach rf {rise fall} {
+            foreach {delay side} {max late min early} {
+                set_clock_latency -source -$side -$rf [expr {-[lindex $driver_delays($name,$rf,$delay) $point]}] \
+                    [get_clocks $clock_of($name)]
+            }
+        }
+        if {abs([clock_slew $port max] - [lindex $net_edges($name) $point]) > 0.01} {
+            error "views: $name edge $point is [clock_slew $port max] ps, not [lindex $net_edges($name) $point] ps"
+        }
+    }
 }
 
 set arcs [open $final_dir/${design_name}_${corner}_arcs.txt w]
 puts $arcs "# Generated by flow/views.tcl (make views), $tag corner, func mode; do not edit"
 puts $arcs "# Arcs of the block measured with the SDC's derates, in ps; read by flow/view_liberty.py"
+foreach port $clock_ports {
+    set name [get_full_name $port]
+    puts $arcs [format "# %s driven by %s through %s fF" $name $clock_driver \
+        [join [lmap wire $clock_wires($name) {format %.2f $wire}] ", "]]
+    foreach side {late early} {
+        puts $arcs "clock_transitions $name $side $clock_edges($name,$side)"
+    }
+}
 puts $arcs "transitions $transitions"
 puts $arcs "loads $loads"
 
+# ------------------------------------------------------------------
+# Arcs
+# ------------------------------------------------------------------
+
+# Inputs
 set input_ports [get_ports [dict keys $inputs]]
-foreach transition $transitions {
-    set_input_transition $transition $input_ports
-    dict for {name clock} $inputs {
-        set port [get_ports $name]
-        foreach rf {rise fall} {
-            set setup [slack -${rf}_from $port -to [get_clocks $clock] -path_delay max]
-            set hold  [slack -${rf}_from $port -to [get_clocks $clock] -path_delay min]
-            if {$setup ne ""} {
-                lappend values(setup,$name,$rf) [format %.3f [expr {[period $clock] - $setup}]]
-            }
-            if {$hold ne ""} {
-                lappend values(hold,$name,$rf) [format %.3f [expr {-$hold}]]
+set first 1
+for {set point 0} {$point < $clock_points} {incr point} {
+    clock_edge $point
+    foreach transition $transitions {
+        set_input_transition $transition $input_ports
+        dict for {name clock} $inputs {
+            set port [get_ports $name]
+            foreach rf {rise fall} {
+                set setup [port_slack $port max $rf]
+                set hold  [port_slack $port min $rf]
+                if {$first} {
+                    same_slack $name max $rf $setup [path_slack -${rf}_from $port -to [get_clocks $clock] -path_delay max]
+                    same_slack $name min $rf $hold [path_slack -${rf}_from $port -to [get_clocks $clock] -path_delay min]
+                }
+                if {$setup ne ""} {
+                    lappend values(setup,$name,$rf) [format %.3f [expr {[period $clock] - $setup}]]
+                }
+                if {$hold ne ""} {
+                    lappend values(hold,$name,$rf) [format %.3f [expr {-$hold}]]
+                }
             }
         }
+        set first 0
     }
 }
+set points [expr {$clock_points * [llength $transitions]}]
 dict for {name clock} $inputs {
     foreach check {setup hold} {
         foreach rf {rise fall} {
             if {[info exists values($check,$name,$rf)]} {
-                if {[llength $values($check,$name,$rf)] != [llength $transitions]} {
+                if {[llength $values($check,$name,$rf)] != $points} {
                     error "views: $check of $name $rf is missing at some transitions"
                 }
                 puts $arcs "$check $name $clock $rf $values($check,$name,$rf)"
@@ -184,43 +374,82 @@ dict for {name clock} $inputs {
     puts $arcs [format "min_cap %s %s %.4f" $name $clock [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}]]
 }
 
+# Each clock pin's capacitance in the two views: the near end of its net's
+# pi model, the least that a driver at the parent can see there, and the
+# whole net, the most
+foreach port $clock_ports {
+    set name [get_full_name $port]
+    puts $arcs [format "clock_cap %s %.4f %.4f" $name [expr {$pin_cap($name,min) * 1e15}] \
+        [expr {$pin_cap($name,max) * 1e15}]]
+}
+
+# Outputs. A load set after the parasitics is timed in full only once they
+# are read again (a transition needs no such step).
 set output_ports [get_ports [dict keys $outputs]]
-# A load set after the parasitics is timed in full only once they are read
-# again (a transition needs no such step)
+set first 1
 foreach load $loads {
     set_load $load $output_ports
     read_spef $final_dir/${design_name}_$corner.spef
-    dict for {name clock} $outputs {
-        set port [get_ports $name]
-        foreach rf {rise fall} {
-            set setup [slack -from [get_clocks $clock] -${rf}_to $port -path_delay max]
-            set hold  [slack -from [get_clocks $clock] -${rf}_to $port -path_delay min]
-            if {$setup ne ""} {
-                lappend values(late,$name,$rf) [format %.3f [expr {[period $clock] - $setup}]]
-                lappend values(late_slew,$name,$rf) [format %.3f [get_property $port slew_max_$rf]]
-            }
-            if {$hold ne ""} {
-                lappend values(early,$name,$rf) [format %.3f $hold]
-                lappend values(early_slew,$name,$rf) [format %.3f [get_property $port slew_min_$rf]]
+    # Time the new loads in full before the clock pins get their pi models
+    # back. Models set straight after a read leave every other net timed
+    # with its old load.
+    find_timing_paths -path_delay min_max -group_path_count 1
+    for {set point 0} {$point < $clock_points} {incr point} {
+        clock_edge $point
+        dict for {name clock} $outputs {
+            set port [get_ports $name]
+            foreach rf {rise fall} {
+                set setup [port_slack $port max $rf]
+                set hold  [port_slack $port min $rf]
+                if {$first} {
+                    same_slack $name max $rf $setup [path_slack -from [get_clocks $clock] -${rf}_to $port -path_delay max]
+                    same_slack $name min $rf $hold [path_slack -from [get_clocks $clock] -${rf}_to $port -path_delay min]
+                }
+                if {$setup ne ""} {
+                    lappend delays(late,$name,$rf,$point) [format %.3f [expr {[period $clock] - $setup}]]
+                    lappend delays(late_slew,$name,$rf,$point) [format %.3f [get_property $port slew_max_$rf]]
+                }
+                if {$hold ne ""} {
+                    lappend delays(early,$name,$rf,$point) [format %.3f $hold]
+                    lappend delays(early_slew,$name,$rf,$point) [format %.3f [get_property $port slew_min_$rf]]
+                }
             }
         }
+        set first 0
     }
 }
+# Rows by clock edge, as the tables take them
 dict for {name clock} $outputs {
-    foreach kind {late early} {
+    foreach kind {late late_slew early early_slew} {
         foreach rf {rise fall} {
-            if {[info exists values($kind,$name,$rf)]} {
-                if {[llength $values($kind,$name,$rf)] != [llength $loads]} {
-                    error "views: $kind delay of $name $rf is missing at some loads"
+            set row {}
+            for {set point 0} {$point < $clock_points} {incr point} {
+                if {[info exists delays($kind,$name,$rf,$point)]} {
+                    lappend row {*}$delays($kind,$name,$rf,$point)
                 }
-                puts $arcs "$kind $name $clock $rf $values($kind,$name,$rf)"
-                puts $arcs "${kind}_slew $name $clock $rf $values(${kind}_slew,$name,$rf)"
             }
+            if {![llength $row]} continue
+            if {[llength $row] != $clock_points * [llength $loads]} {
+                error "views: $kind of $name $rf is missing at some loads or clock edges"
+            }
+            # A load left untimed shows as a transition that stays put
+            set slews [lrange $row 0 [llength $loads]-1]
+            if {[string match *slew $kind] && [lindex $slews 0] >= [lindex $slews end]} {
+                error "views: $kind of $name $rf stays at [lindex $slews 0] ps over the loads"
+            }
+            puts $arcs "$kind $name $clock $rf $row"
         }
     }
 }
 close $arcs
-puts "views: $tag arcs of [dict size $inputs] inputs at [llength $transitions] transitions and [dict size $outputs] outputs at [llength $loads] loads"
+puts "views: $tag arcs of [dict size $inputs] inputs at [llength $transitions] transitions and [dict size $outputs] outputs\
+    at [llength $loads] loads, each at $clock_points clock edges"
+foreach port $clock_ports {
+    set name [get_full_name $port]
+    puts "views: $name edges $clock_edges($name,late) ps, $clock_driver through\
+        [join [lmap wire $clock_wires($name) {format %.2f $wire}] " "] fF\
+        ([join [lmap edge $net_edges($name) {format %.3f $edge}] " "] ps on the net)"
+}
 
 # ------------------------------------------------------------------
 # Views

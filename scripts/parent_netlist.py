@@ -9,6 +9,11 @@ import sys
 
 FLOP = "DFFHQNx1_ASAP7_75t_L"
 TIE = "TIELOx1_ASAP7_75t_L"
+# The block's own clock buffer, as the last stage of a parent tree. A
+# second one on the same wiring and no pin stands for the branch to the
+# parent's registers.
+DRIVER = "BUFx12_ASAP7_75t_L"
+CLOCKS = ("clk", "hclk")
 
 # Port groups that get a parent register, and their clocks
 REGISTERED = (("task_", "clk"), ("fill_", "clk"), ("cost_", "clk"), ("ahb_", "hclk"))
@@ -79,17 +84,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", required=True,
+                        help="stem of the parent's parasitics: STEM_CASE.spef for the view runs and "
+                             "STEM_CASE_flat.spef for flat timing")
     parser.add_argument("--top", default="nacrite")
     parser.add_argument("--block-spef", required=True,
                         help="the block's SPEF, for the coupling capacitance on its port nodes")
-    parser.add_argument("--flat-spef", required=True,
-                        help="the parent's parasitics for flat timing, with that capacitance on its nets")
+    parser.add_argument("--clock-wire", nargs="+", required=True, metavar="CASE=CLK,HCLK",
+                        help="parent wiring in fF between each clock driver and the block's clock pin")
     arguments = parser.parse_args()
 
     try:
         ports = block_ports(arguments.netlist, arguments.top)
         couplings = port_node_couplings(arguments.block_spef)
+        wires = {}
+        for item in arguments.clock_wire:
+            case, values = item.split("=")
+            values = [float(value) for value in values.split(",")]
+            if len(values) != len(CLOCKS):
+                raise ValueError("--clock-wire %s gives %d values for %d clocks" % (item, len(values), len(CLOCKS)))
+            wires[case] = {}
+            for clock, value in zip(CLOCKS, values):
+                wires[case]["block_" + clock] = value
+                wires[case]["branch_" + clock] = value
     except (OSError, ValueError, KeyError) as error:
         print("parent_netlist: FAIL, %s" % error)
         return 1
@@ -99,7 +116,7 @@ def main():
 
     outer = [port for port in ports if clock_of(port[1]) is None]
     registered = [port for port in ports if clock_of(port[1]) is not None]
-    for clock in ("clk", "hclk"):
+    for clock in CLOCKS:
         if clock not in [name for _, name, _ in outer]:
             print("parent_netlist: FAIL, %s has no %s port" % (arguments.top, clock))
             return 1
@@ -117,8 +134,14 @@ def main():
     for _, name, width in registered:
         lines.append("  wire %s%s;" % ("[%d:0] " % (width - 1) if width > 1 else "", name))
     lines.append("  wire tie_low;")
+    for clock in CLOCKS:
+        lines.append("  wire block_%s;" % clock)
+        lines.append("  wire branch_%s;" % clock)
     lines.append("")
     lines.append("  %s tie (.L(tie_low));" % TIE)
+    for clock in CLOCKS:
+        lines.append("  %s driver_%s (.A(%s), .Y(block_%s));" % (DRIVER, clock, clock, clock))
+        lines.append("  %s branch_driver_%s (.A(%s), .Y(branch_%s));" % (DRIVER, clock, clock, clock))
 
     registers = []
     for direction, name, width in registered:
@@ -132,7 +155,7 @@ def main():
                 registers.append(("capture", bit, clock))
     flops = len(registers)
 
-    connections = ", ".join(".%s(%s)" % (name, name) for _, name, _ in ports)
+    connections = ", ".join(".%s(%s%s)" % (name, "block_" if name in CLOCKS else "", name) for _, name, _ in ports)
     lines.append("  %s u_%s (%s);" % (arguments.top, arguments.top, connections))
     lines.append("endmodule")
 
@@ -147,11 +170,15 @@ def main():
         clock = clock_of(name)
         for bit in bits(name, width):
             block_pin = "u_%s:%s %s" % (arguments.top, bit, "I" if direction == "input" else "O")
+            if name in CLOCKS:
+                pins = ["*P %s I" % name, "*I driver_%s:A I" % name, "*I branch_driver_%s:A I" % name]
+                pins += ["*I %s_%s:CLK I" % (kind, label(other)) for kind, other, owner in registers if owner == name]
+                nets.append((name, pins))
+                nets.append(("block_" + name, ["*I driver_%s:Y O" % name, "*I " + block_pin]))
+                nets.append(("branch_" + name, ["*I branch_driver_%s:Y O" % name]))
+                continue
             if clock is None:
                 pins = ["*P %s %s" % (bit, "I" if direction == "input" else "O"), "*I " + block_pin]
-                if name in ("clk", "hclk"):
-                    pins += ["*I %s_%s:CLK I" % (kind, label(other)) for kind, other, owner in registers
-                             if owner == name]
             elif direction == "input":
                 pins = ["*I launch_%s:QN O" % label(bit), "*I " + block_pin]
             else:
@@ -166,22 +193,27 @@ def main():
              for direction, name, width in outer for bit in bits(name, width)]
     # Flat timing gets the block's port-node coupling on the parent's net,
     # where it reads it; the view's arcs already drive it, so the parasitics
-    # of the view runs leave it out
-    for path, moved in ((arguments.spef, {}), (arguments.flat_spef, couplings)):
-        lines = list(spef)
-        for net, pins in nets:
-            total = 0.001 + moved.get(net, 0.0)
-            lines += ["", "*D_NET %s %.6f" % (net, total), "*CONN"] + pins
-            lines += ["*CAP", "1 %s:1 %.6f" % (net, total), "*RES"]
-            nodes = [pin.split()[1] for pin in pins]
-            lines += ["%d %s:1 %s 0.001" % (index + 1, net, node) for index, node in enumerate(nodes)]
-            lines.append("*END")
-        with open(path, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+    # of the view runs leave it out. Each case puts its own wiring on the
+    # nets from the clock drivers to the block.
+    at_block = {"block_" + clock: clock for clock in CLOCKS}
+    for case, wire in sorted(wires.items()):
+        for suffix, moved in (("", {}), ("_flat", couplings)):
+            lines = list(spef)
+            for net, pins in nets:
+                total = 0.001 + moved.get(at_block.get(net, net), 0.0) + wire.get(net, 0.0)
+                lines += ["", "*D_NET %s %.6f" % (net, total), "*CONN"] + pins
+                lines += ["*CAP", "1 %s:1 %.6f" % (net, total), "*RES"]
+                nodes = [pin.split()[1] for pin in pins]
+                lines += ["%d %s:1 %s 0.001" % (index + 1, net, node) for index, node in enumerate(nodes)]
+                lines.append("*END")
+            with open("%s_%s%s.spef" % (arguments.spef, case, suffix), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
 
     print("parent_netlist: %d parent registers on %d block ports, %d nets at the block's edge, "
-          "%.3f fF of port-node coupling on %d of them for flat timing"
-          % (flops, len(registered), len(nets), sum(couplings.values()), len(couplings)))
+          "%.3f fF of port-node coupling on %d of them for flat timing, %s on %s, clock wiring in fF %s"
+          % (flops, len(registered), len(nets), sum(couplings.values()), len(couplings), DRIVER, " and ".join(CLOCKS),
+             ", ".join("%s %s" % (case, "/".join("%.1f" % wire["block_" + clock] for clock in CLOCKS))
+                       for case, wire in sorted(wires.items()))))
     return 0
 
 

@@ -90,11 +90,16 @@ if {[llength [all_clocks]] != 2} {
 }
 
 # The parent's registers are clocked at the middle of the block's insertion
-# delay as its view gives it, which is what a balanced parent tree does.
+# delay as its view gives it, which is what a balanced parent tree does,
+# after the branch driver that stands for their part of the tree. The
+# branch drives parent wiring alone, so both kinds of run clock them alike.
 set file [open $view]
 set library [read $file]
 close $file
 set latencies {}
+# A path search must come before a pin's arrival is read: OpenSTA crashes
+# on the first arrival otherwise
+find_timing_paths -path_delay max -group_path_count 1
 foreach clock {clk hclk} {
     set start [string first "pin(\"$clock\")" $library]
     set section [string range $library $start [expr {$start + 1500}]]
@@ -104,7 +109,9 @@ foreach clock {clk hclk} {
         puts "parent_timing: FAIL, no clock tree latency of $clock in $view"
         exit 1
     }
-    set latency [expr {($early + $late) / 2.0}]
+    set branch [get_pins branch_driver_$clock/Y]
+    set latency [expr {($early + $late + [get_property $branch arrival_min_rise]
+                        + [get_property $branch arrival_max_rise]) / 2.0}]
     dict set latencies $clock $latency
     set pins {}
     foreach pin [get_pins -quiet {launch_*/CLK capture_*/CLK}] {
@@ -159,7 +166,16 @@ note "parent_timing $kind $corner"
 dict for {clock latency} $latencies {
     note [format "parent register latency %s %.3f ps" $clock $latency]
 }
+
+# Transition at each clock pin of the block, from the driver's output
 set figures {}
+foreach clock {clk hclk} {
+    set pin [get_pins driver_$clock/Y]
+    set late [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set early [expr {min([get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
+    note [format "transition at %s, late %.3f ps, early %.3f ps" $clock $late $early]
+    lappend figures transition_$clock [format %.3f $late]
+}
 dict for {group selection} $groups {
     foreach {check delay} {setup max hold min} {
         lappend figures ${group}_$check [worst $delay {*}$selection]
