@@ -107,7 +107,8 @@ $(BUILD)/eco/changes_%.txt: $(BUILD)/stamps/eco_%.sha256
 	    || { tail -20 $(BUILD)/eco/repair_$*.log; exit 1; }
 	cat $(BUILD)/eco/summary_$*.txt
 
-$(BUILD)/stamps/eco.sha256: $(BUILD)/routed.odb $(ECO_LISTS) flow/eco.tcl flow/eco_common.tcl flow/eco_changes.txt \
+$(BUILD)/stamps/eco.sha256: $(BUILD)/routed.odb $(ECO_LISTS) flow/eco.tcl flow/eco_common.tcl flow/hold_wires.tcl \
+        flow/eco_changes.txt \
         $(COMMON_TCL) FORCE
 	$(stamp)
 

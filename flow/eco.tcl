@@ -5,11 +5,13 @@
 # The timing repairs run before this, one corner a session
 # (flow/eco_repair.tcl). This session replays the hand-made change list and
 # each repair's list on the routed database, legalizes the new and resized
-# cells, and routes again the nets that the changes touch. It reads no
+# cells, and routes again the nets that the changes touch. Clock nets that
+# no change connects to keep their wires exactly as routed. It reads no
 # timing.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] hold_wires.tcl]
 set_thread_count $backend_threads
 
 read_stage $build_dir/routed.odb
@@ -30,12 +32,28 @@ proc cell_state {} {
 
 set start [cell_state]
 
-# Clock nets and their non-default rules as the tree stage left them
+# Cells new, moved or resized since the start
+proc changed_insts {} {
+    global start
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $start $name] || [dict get $start $name] ne $now} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+
+# Clock nets, their non-default rules and wires as the route stage left them
 set clock_rules [dict create]
+set clock_wires [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         set rule [$net getNonDefaultRule]
         dict set clock_rules [$net getName] [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+        dict set clock_wires [$net getName] [wire_encoding $net]
     }
 }
 
@@ -58,20 +76,99 @@ global_connect
 # Nets that a change connects to, before neighbours are added
 set changed_nets [dict keys $touched]
 
-# Only new and resized cells move, so the rest keep their wires
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+# Legalization with the other cells locked
+proc legalize {cells} {
+    set movable [dict create]
+    foreach inst $cells {
+        dict set movable [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# Only new and resized cells move, so the rest keep their wires
+set movable {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+        lappend movable $inst
+    }
+}
+legalize $movable
+check_placement
+
+# ------------------------------------------------------------------
+# Held clock wires
+# ------------------------------------------------------------------
+
+# Clock nets that no change connects to are held through the detailed route
+# (flow/hold_wires.tcl), so they keep their wires exactly as routed.
+proc changed_cell_nets {} {
+    set nets [dict create]
+    foreach inst [changed_insts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    return $nets
+}
+
+proc held_clock_nets {} {
+    global touched
+    set connected [changed_cell_nets]
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched $name] && ![dict exists $connected $name]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# A cell that comes too close to a held wire is placed again with the sites
+# around that spot blocked. The blockages stay until the route is done, so
+# that no later legalization moves a cell back.
+set blockages {}
+set replaced [dict create]
+proc place_away {conflicts} {
+    global block blockages pin_clearance replaced dbu
+    set cells [dict create]
+    foreach conflict $conflicts {
+        lassign $conflict inst box
+        lassign $box x_min y_min x_max y_max
+        lappend blockages [odb::dbBlockage_create $block [expr {$x_min - $pin_clearance}] \
+            [expr {$y_min - $pin_clearance}] [expr {$x_max + $pin_clearance}] [expr {$y_max + $pin_clearance}]]
+        dict set cells [$inst getName] $inst
+        dict set replaced [$inst getName] 1
+        puts [format "eco: %s is placed again, clear of a held clock wire at %.3f %.3f" [$inst getName] \
+            [expr {double($x_min) / $dbu}] [expr {double($y_min) / $dbu}]]
+    }
+    legalize [dict values $cells]
+    return [dict values $cells]
+}
+
+# A changed cell keeps one M1 pitch from the held shapes on its own layers,
+# which covers M1 spacing (18 nm) and end-of-line keep-out (31 nm)
+set pin_clearance [expr {round(0.036 * $dbu)}]
+for {set round 0} {1} {incr round} {
+    set conflicts [wire_conflicts [wire_boxes [held_clock_nets]] [changed_insts] $pin_clearance]
+    if {![llength $conflicts]} break
+    if {$round == 3} {
+        error "eco: [llength $conflicts] changed cells still lie against held clock wires"
+    }
+    place_away $conflicts
 }
 check_placement
 
@@ -128,14 +225,7 @@ if {[file exists $report_dir/route_drc.rpt]} {
 set neighbours 0
 set clock_neighbours 0
 set reach [expr {round(1.0 * $dbu)}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $start $name] || [dict get $start $name] ne $now} {
-        lappend changed_boxes [$inst getBBox]
-    }
-}
+set changed_boxes [lmap inst [changed_insts] {$inst getBBox}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -166,6 +256,24 @@ puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to ro
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+set held [held_clock_nets]
+set held_shapes [hold_wires $held]
+puts "eco: [llength $held] clock nets held with $held_shapes shapes"
+
+# Access points clear of held wires. Pin access takes four minutes on this
+# block and the router runs it again, so it runs here once. A cell placed
+# again gets its access points from the router, which may still put one
+# under a held wire (see place_clear_of below).
+pin_access
+set conflicts [access_conflicts [changed_insts]]
+for {set round 0} {[llength $conflicts]} {incr round} {
+    if {$round == 3} {
+        error "eco: [llength $conflicts] changed cells still lie against held clock wires"
+    }
+    place_away $conflicts
+    set conflicts [wire_conflicts [held_boxes] [changed_insts] $pin_clearance]
+}
+
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
@@ -175,13 +283,15 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # which OpenSTA's log_begin does not capture, so each attempt is teed to a
 # file of its own. The nets at the reported pins lose their wires and the
 # router runs again. An attempt that ends with markers is followed by one
-# that routes again only the nets that the markers name.
+# that routes again only the nets that the markers name. Sources are split
+# at white space, not as a Tcl list, so that a net name keeps its
+# backslashes.
 proc nets_of_markers {report} {
     set names {}
     set file [open $report]
     foreach line [split [read $file] \n] {
         if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(.+)$} $source -> name]} {
                 lappend names $name
             }
@@ -189,6 +299,59 @@ proc nets_of_markers {report} {
     }
     close $file
     return [lsort -unique $names]
+}
+
+# Markers against held nets
+proc held_markers {report} {
+    global block dbu
+    set boxes {}
+    set held 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*violation type} $line]} {
+            set held 0
+        } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
+                    && [is_held [$block findNet $name]]} {
+                    set held 1
+                }
+            }
+        } elseif {$held && [regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} \
+                $line -> x_min y_min x_max y_max]} {
+            lappend boxes [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+        }
+    }
+    close $file
+    return $boxes
+}
+
+# The router cannot clear a marker against a held clock wire by moving
+# that wire. A changed cell within reach of such a marker is placed again
+# with the marker's area blocked, and its nets are routed again.
+proc place_clear_of {boxes reason} {
+    global reach
+    set conflicts {}
+    foreach box $boxes {
+        foreach inst [changed_insts] {
+            set bbox [$inst getBBox]
+            if {[box_overlaps [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $box $reach]} {
+                lappend conflicts [list $inst $box]
+            }
+        }
+    }
+    if {![llength $conflicts]} {
+        return 0
+    }
+    set again 0
+    foreach inst [place_away $conflicts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                incr again [reroute [$iterm getNet] "cell placed again after $reason"]
+            }
+        }
+    }
+    return $again
 }
 
 proc reroute {net reason} {
@@ -232,6 +395,7 @@ for {set attempt 0} {$attempt < $eco_route_attempts && [dict size $touched] > 0}
         foreach name [nets_of_markers $report_dir/eco_drc.rpt] {
             incr again [reroute [$block findNet $name] "marker in attempt $attempt"]
         }
+        incr again [place_clear_of [held_markers $report_dir/eco_drc.rpt] "marker in attempt $attempt"]
         lappend attempts "attempt $attempt ended with $markers markers, $again of their nets routed again"
         puts "eco: attempt $attempt ended with $markers markers, $again nets routed again"
         if {$again == 0} {
@@ -256,6 +420,32 @@ for {set attempt 0} {$attempt < $eco_route_attempts && [dict size $touched] > 0}
     }
     lappend attempts "attempt $attempt stopped with DRT-1231 at [llength $pins] pins, $again nets routed again"
 }
+
+# ------------------------------------------------------------------
+# Held clock wires restored
+# ------------------------------------------------------------------
+
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+set released [release_wires]
+check_placement -verbose
+set changed_wires {}
+foreach net $held {
+    if {[wire_encoding $net] ne [dict get $clock_wires [$net getName]]} {
+        lappend changed_wires [$net getName]
+    }
+}
+
+# The router also rips up and routes again nets that this stage did not
+# destroy, so every net is checked for opens.
+set signal_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        lappend signal_nets $net
+    }
+}
+set opens [open_nets $signal_nets]
 
 # ------------------------------------------------------------------
 # Summary
@@ -290,15 +480,24 @@ foreach name $clock_routed {
         set reason [join [dict get $rerouted $name] {, }]
     } elseif {$name in $changed_nets} {
         set reason "a change connects to it"
+    } elseif {[dict exists [changed_cell_nets] $name]} {
+        set reason "a changed cell connects to it"
     } else {
         set reason "named by the route stage's markers"
     }
     puts $summary "  $name rule [rule_name [$block findNet $name]] (tree stage: [dict get $clock_rules $name]), $reason"
 }
+puts $summary "clock nets held        $released with $held_shapes shapes, [llength $changed_wires] of them with wires other than routed"
+puts $summary "cells placed again     [dict size $replaced] to clear held clock wires"
+foreach name [lsort [dict keys $replaced]] {
+    lassign [[find_inst $name] getLocation] x y
+    puts $summary [format "  %s at %.3f %.3f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 foreach line $attempts {
     puts $summary "route $line"
 }
 puts $summary "router violations      $markers"
+puts $summary "open nets              [llength $opens] of [llength $signal_nets]"
 puts $summary "antenna nets           $antenna_nets"
 close $summary
 puts [exec cat $report_dir/eco_summary.rpt]
@@ -306,10 +505,16 @@ puts [exec cat $report_dir/eco_summary.rpt]
 if {[dict size $touched] > 0 && !$routed} {
     error "eco: detailed route left $markers markers or stopped after $eco_route_attempts attempts"
 }
-foreach name $clock_routed {
-    if {[rule_name [$block findNet $name]] ne [dict get $clock_rules $name]} {
-        error "eco: clock net $name lost its rule [dict get $clock_rules $name]"
+dict for {name rule} $clock_rules {
+    if {[rule_name [$block findNet $name]] ne $rule} {
+        error "eco: clock net $name lost its rule $rule"
     }
+}
+if {[llength $changed_wires]} {
+    error "eco: held clock nets with wires other than routed: [join $changed_wires {, }]"
+}
+if {[llength $opens]} {
+    error "eco: open nets after the route: [join [lrange $opens 0 19] {, }]"
 }
 
 save_stage eco
