@@ -137,10 +137,16 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     }
 }
 
+# Spare flops are scan cells off the chains, with SE and SI tied low
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-        incr scan_flops
+        if {[string match spare_g* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 if {$scan_flops != $flop_total} {
@@ -209,4 +215,4 @@ foreach stages $chains {
     incr index
 }
 close $file
-puts "handoff_chains: $scan_chain_count chains, $flop_total flops, $lockup_total lockup latches"
+puts "handoff_chains: $scan_chain_count chains, $flop_total flops, $lockup_total lockup latches, $spare_flops spare flops off the chains"

@@ -299,10 +299,12 @@ foreach name $exempt {
     }
 }
 
+# Spare flops are scan cells that no chain takes (specification 7.4)
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_g* [$inst getName]]} continue
     if {[string match $scan_flop_pattern $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
