@@ -72,7 +72,9 @@ def main():
     if len(chains) != CHAIN_COUNT:
         problems.append("%d chains listed, %d wanted" % (len(chains), CHAIN_COUNT))
     listed = [name.replace("\\", "") for chain in chains for name in chain["flops"]]
-    scan_flops = set(re.findall(r"^\s*SDF\w+\s+\\?(\S+)", netlist, re.M))
+    # Spare flops are scan cells with SE and SI tied low, on no chain
+    scan_flops = {name for name in re.findall(r"^\s*SDF\w+\s+\\?(\S+)", netlist, re.M)
+                  if not name.startswith("spare_g")}
     if len(set(listed)) != len(listed):
         problems.append("a flop is listed twice")
     outside = scan_flops - set(listed)
