@@ -155,6 +155,7 @@ check-floorplan-negative: $(BUILD)/negative/macro_moved.odb
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/metal_eco.mk
 
 # ------------------------------------------------------------------
 # Sign-off
