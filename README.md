@@ -6,41 +6,41 @@ SoC's multi-view depth processor, hardened as one flat block on ASAP7 at
 every pixel of a 16 x 16 reference tile it generates the stage's
 inverse-depth hypotheses, projects each one into two source views, samples
 both views bilinearly from a standard-cell window and returns an 8-channel
-variance cost vector. This is release 1.0.1 (`runs/release_1.0.1.rst`):
-the whole `signoff run signoff/nacrite.toml` on the GDS of run 16 gave
-SIGNOFF PASS (`runs/signoff_16.rst`), and so did `signoff run --release`.
-Against release 1.0 (run 15), its Liberty views are the parent's sign-off
-views of the port paths, within 0.5 ps of flat timing on every port, and
-its ECO stage repairs each corner with the port reference that sign-off
-uses and keeps the clock tree's rules. The RTL, the north pin order and the
-outline are frozen. What is open is listed under Status.
+variance cost vector. The current build is run 17, the candidate for
+release 1.1 (`runs/release_1.1.rst`): it adds 100 spare-cell groups, a
+metal revision byte in the ID register, a metal-only ECO stage, an ECO
+stage that keeps every clock net's wires, and Liberty views indexed by the
+clock pin's transition. Its whole `signoff run signoff/nacrite.toml` gave
+SIGNOFF PASS. Release 1.1 is not complete: a clean-clone rebuild, full DRC
+window coverage and the sign-off of the metal-only copies are open (see
+Status). Release 1.0.1 (`runs/release_1.0.1.rst`, run 16, commit f379d69)
+is the last complete release. The north pin order and the outline are
+frozen, and the RTL is frozen at commit f2093a7.
 
-<img src="runs/release_1.0.1/routed.png" width="480" alt="Routed nacrite, run 16: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
+<img src="runs/release_1.1/routed.png" width="480" alt="Routed nacrite, run 17: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
 
 ## Targets and results
 
-The figures below come from run 16 (`runs/signoff_16.rst`): RTL commit
-5be4a2e, flow commits db5f6fa and ffaf5d0 (hand-off views committed in
-ffaf5d0), run 15's routed database, whose whole sign-off run (`make signoff
-SIGNOFF_FLAGS=--record`, that is `signoff run signoff/nacrite.toml -j 8
---record`) gave SIGNOFF PASS with 29 checks passed and the others not
-applicable. `runs/signoff.csv` holds that run's recorded figures (commit
-0a7abea); the release report files are in `runs/release_1.0.1/`. Run 16
-reused run 15's synthesis, placement, clock tree and routed database; its
-sign-off run measured the rows below on run 16's build, and the other
-sources name their run.
+The figures below come from run 17 (`runs/release_1.1.rst`): RTL commit
+f2093a7 and the flow up to commit e31e5fd, built from synthesis at 8
+threads, whose whole sign-off run (`signoff run signoff/nacrite.toml -j 8
+--record`, the sign-off step of `make signoff SIGNOFF_FLAGS=--record`) gave
+SIGNOFF PASS with 29 checks passed and the others not applicable.
+`runs/signoff.csv` holds its figures (commit 02cb831) and
+`runs/release_1.1/` its report excerpts. Rows whose source is another run
+name it.
 
-| Target | Specification | Measured (run 16) | Source |
+| Target | Specification | Measured (run 17) | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +7.1 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 5 ps for the parent (integration notes 3.3) | +14.2 ps at SS, +6.8 ps at FF | sign-off `slack`, `make check-parent` |
-| Shift mode at 100 MHz | slack >= 0 | setup +5,174 ps, hold +6.8 ps | sign-off `slack` |
-| Port registers from the mean clock arrival | at most 47 ps | 20.1 ps | sign-off `clocks` |
-| `clk` tree, every sink at SS | gated groups within 25 ps, skew at most 60 ps | -12.5 to +18.9 ps, 50.4 ps, mean insertion 304.1 ps | `make check-clock` |
-| Clock-pin slew at TT | at most 60 ps | 23.1 ps | sign-off `clocks` |
-| Static IR drop, 3 mW and 1.5 mW per macro | at most 3% per rail | 1.83% (12.8 mV on VDD) | sign-off `ir` |
-| Power on the workload, TT | | 52.8 mW, 34.6 mW of it in the macros | sign-off `power` |
-| Cells | about 50,000 (ceiling 100,000) | 48,082 synthesized, 53,240 placed | sign-off `size`, `placement` |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +23.2 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 5 ps for the parent (integration notes 3.3) | +12.3 ps at SS, +7.3 ps at FF | sign-off `slack`, `make check-parent` |
+| Shift mode at 100 MHz | slack >= 0 | setup +5,113 ps, hold +7.3 ps | sign-off `slack` |
+| Port registers from the mean clock arrival | at most 47 ps | 27.5 ps | sign-off `clocks` |
+| `clk` tree, every sink at SS | gated groups within 25 ps, skew at most 60 ps | -23.7 to +20.8 ps, 59.8 ps, mean insertion 304.1 ps | `make check-clock` |
+| Clock-pin slew at TT | at most 60 ps | 27.7 ps | sign-off `clocks` |
+| Static IR drop, 3 mW and 1.5 mW per macro | at most 3% per rail | 1.76% (12.3 mV on VDD), 1.69% on VSS | sign-off `ir` |
+| Power on the workload, TT | | 53.1 mW, 34.6 mW of it in the macros | sign-off `power` |
+| Cells | about 50,000 (ceiling 100,000) | 48,232 synthesized, 54,855 placed (1,400 spare cells) | sign-off `size`, `placement` |
 | Issue interval over window hits | 2.0 cycles | 2.00 | bench `+test=hits` |
 | Frame rate, 640x480 | at least 30 fps (7.72 cycles a vector) | 3.70 cycles a vector, 62.6 fps | bench `+test=workload` |
 | Frame rate against hypothesis step | 30 fps at the supported 1/4 pixel | 62.6, 43.8 and 27.8 fps at 1/4, 1/2 and 1 pixel (1 pixel is a stated limit) | `make throughput` (specification 1.1) |
@@ -49,13 +49,18 @@ sources name their run.
 | SLVT share | at most 35% | 0.3% | `scripts/check_slvt.tcl` |
 | Scan | 16 chains, full scan | 16 chains of 348 to 446 flops, shift simulation passes | `scripts/shift_sim.py` |
 | Control outputs after reset | never unknown | known for 32 cycles after both resets | `scripts/xprop_sim.py` |
-| Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 55.6% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
+| Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 56.5% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl`, `make check-lef` |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | run 16: 0 violations in 53 drc runs (default sample and 52 seeds, 218 of 234 windows); whole-die upper metals and the 6 windows undrawn on run 15 pass the project's checks; LVS passes | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
+| DRC, LVS | no class of error beyond a stock block's | run 17: 0 violations in the default sample (47 of 234 windows); seed runs in `runs/release_1.1.rst`; LVS passes. Run 16: 53 drc runs, 218 windows | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
 | Hand-off SDC against the block's constraints | within 1 ps | 0.000 ps at SS and FF in both modes | `make check-sdc` |
-| Liberty views against flat timing at the parent | every port, setup and hold, SS and FF: view at most 0.5 ps above flat, at most 20 ps below | -0.4 to +0.3 ps | `make check-parent` |
-| ECO stage's port-path hold at FF against the final block's | within 1 ps | 0.024 ps | `make check-eco-ports` |
+| Liberty views against flat timing at the parent | every port, setup and hold, SS and FF, both clock edges: view at most 0.5 ps above flat, at most 20 ps below | -3.8 to +0.3 ps, clocks driven by BUFx12 directly and at an 80 ps edge | `make check-parent` |
+| ECO stage's port-path hold at FF against the final block's | within 1 ps | 0.262 ps | `make check-eco-ports` |
+| Spare groups | every logic cell within 15 um | 100 groups, 2.30% of the cell area, farthest cell 13.39 um | `make check-spares` |
+| Clock nets rewired by the ECO stage | none that a change does not reach | 0 of 945 | `make metal-eco CASE=NAME`, `check-metal-eco-selftest` | a metal-only change list of `tests/cases/NAME` on a copy of the final database, its checks and their failing cases, in `build/metal_eco/NAME/` |
+| `make check-spares` | distance from every logic cell to a spare group, histogram and picture in `build/reports/spares/` |
+| `make eco-clock` |
+| Metal-only changes | base layers unchanged, equivalent, routed clean | revision 0x01 and a gate-level change on run 17's copies: all own checks pass | `make metal-eco` (`runs/release_1.1.rst`, section 5) |
 
 The throughput row comes from `make throughput` (the bench at RTL 5be4a2e),
 whose table is in the specification, section 1.1.
@@ -72,19 +77,36 @@ Closed:
   full-size RTL (`LANES` = 1) and the self-checking testbench (12 runs).
 - The flow from RTL to GDS (`make signoff`), with scan, a balanced clock
   tree, routing, a routed-database ECO stage whose timing repairs run one
-  corner a session and which keeps the clock tree's rules, fill,
+  corner a session and which holds every clock net's wires and rules
+  through its route, spare-cell groups and revision cells, fill,
   parasitics, timing views and GDS, and the whole sign-off run on its result
-  (run 16, SIGNOFF PASS; `signoff run --release` PASS).
+  (run 17, SIGNOFF PASS; run 16, SIGNOFF PASS and `signoff run --release`
+  PASS).
+- Spare cells: 100 groups of 14 cells, 2.30% of the cell area, every logic
+  cell within 13.39 um of a group (bar 15 um), the flops clocked from their
+  neighbours' clock nets and off the chains (`make check-spares`,
+  specification 7.4).
+- Metal revision: the ID register's low byte comes from eight tie-cell
+  pairs, 0x00 in the base layers (interface datasheet section 6,
+  specification 7.5).
+- The ECO stage rewires no clock net that no change reaches: 0 of 945 on
+  run 17 (68 in run 16), `make eco-clock`.
+- The metal-only ECO stage (`flow/metal_eco.tcl`, `make metal-eco`) with
+  its own checks of cells, base-layer XOR, equivalence by `signoff`, router
+  and opens, and clock wires, each seen to fail on its bad input; both test
+  cases (`tests/cases/metal_eco_*`) pass them on copies of run 17.
 - The hand-off views in `views/` (LEF, Liberty views and minimum-delay views
   at SS, FF and TT, a stand-alone SDC for each mode and corner, the scan
   chain file), each compared with its rebuilt copy by the sign-off run, and
   the project's checks on them (`make checks`: LEF pins, hand-off SDC,
   chain file, and the views against flat timing on every port at the
-  parent, SS and FF, setup and hold: -0.4 to +0.3 ps, bar +0.5 and -20 ps).
+  parent, SS and FF, setup and hold, with the clocks driven by a BUFx12
+  directly and at an 80 ps edge: -3.8 to +0.3 ps on run 17, bar +0.5 and
+  -20 ps). The tables are indexed by the clock pin's transition.
   The Liberty views are the parent's sign-off views of the port paths in
   `func` (integration notes, sections 1.2 and 3.3).
 - The ECO stage's port-path hold at FF agrees with the final block's within
-  0.024 ps (`make check-eco-ports`); the hand-made buffer of release 1.0 on
+  0.262 ps on run 17 (`make check-eco-ports`); the hand-made buffer of release 1.0 on
   `scan_in[3]` is gone.
 - M7.W.2 over the SRAMs (run 13, seeds 2 and 3): the SRAM supply stacks
   are narrowed in `flow/pdn.tcl`; seeds 2 and 3 pass on run 15.
@@ -93,7 +115,8 @@ Closed:
   section 4); release 1.0.1 likewise by one `make signoff` of 3 h 18 min 10 s
   from a clean clone of commit 0a7abea, SIGNOFF PASS with the record check
   (`runs/release_1.0.1.rst`, section 8).
-- RTL freeze: the RTL is frozen at commit 5be4a2e, and the north pin order
+- RTL freeze: the RTL was frozen at commit 5be4a2e and changed once after
+  it, for the metal revision (commit f2093a7), and the north pin order
   and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um) with
   it (`runs/runs.rst`, interface datasheet section 1.1). After the freeze
   an RTL change needs a reason from a report, a review or a failing test,
@@ -103,33 +126,35 @@ Closed:
 
 Open and weak points:
 
+- Release 1.1 is not complete. `make signoff` from a clean clone of its
+  commit has not been run, so its time and byte-for-byte repetition at 8
+  threads are not shown; the metal-only copies have not been timed at SS
+  and FF in both modes by `signoff run --only` with
+  `signoff/nacrite_metal_eco.toml`; and DRC covers only the windows in
+  `runs/release_1.1.rst`, section 8.
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
-  signal wires. On run 16's GDS, 53 whole drc runs (the default sample and
-  52 of run 15's 62 cover seeds; ten were not run, for time) passed with 0
-  violations and drew 218 windows; 16 were not drawn (`runs/signoff_16.rst`,
-  section 4). On run 15, 63 runs drew 228. The project's `make drc-undrawn`
-  (platform deck, every section) passes on the six windows no seed drew on
-  run 15, with the stock rules of 13 runs (it failed with the default
-  sample's alone), and `make drc-full-die` finds only stock rules; those
-  are the project's checks, not a sign-off. The macros have no layout, so DRC and LVS see only their LEF
+  signal wires. On run 16's GDS, 53 whole drc runs drew 218 windows; 16 were
+  not drawn (`runs/signoff_16.rst`, section 4). The project's
+  `make drc-undrawn` and `make drc-full-die` are the project's checks, not
+  a sign-off. The macros have no layout, so DRC and LVS see only their LEF
   pins.
-- The router of the ECO stage rewires clock nets that the stage does not
-  route again: 68 in run 16 (the 62 with a non-default rule among them),
-  rules kept, which moved gated groups by -1.4 to +1.8 ps at SS
-  (`make eco-clock`, `runs/signoff_16.rst` section 2). Holding the tree's
-  wires would need them made special in a scratch session from the DEF.
-- The narrower SRAM stacks dropped the stacks at the four M9 straps that
-  overhang a macro edge; the drop rose from 1.59% to 1.83% (limit 3%).
+- SRAM supply stacks: four of the eight strap crossings over bank edges
+  (the banks' pin edges) have no stack, because stacks there stopped the
+  router at 83 violations in run 17's first route. Drop is 1.76% on VDD
+  (limit 3%).
+- A revision bit is flipped by rerouting its net; the pair is not laid out
+  so that one change in one layer flips it.
+- `clk` skew at SS is 59.8 ps against the 60 ps design value (50.4 ps in
+  run 16), with the 200 spare flops on the tree.
+- The ECO stage leaves held clock pins without preferred access points,
+  and the router does not apply non-default-rule spacing to held wires.
 - The Liberty views read the inputs' hold up to 0.31 ps better than flat
   timing (within the 0.5 ps bar), from their lumped input capacitance. They
   serve `func` only; scan shift is timed flat at the parent. A parent must
   read the minimum-delay views for hold: the others alone give each
   output's hold from its late path.
-- Setup margin is 7.1 ps at SS (8.8 in run 15, lost to the ECO's other
-  routing around the path); the endpoints of least slack are the
-  interpolator and the variance unit's stage-3 trees into the cost
-  registers, 26 cells deep (`runs/signoff_13/setup_endpoints.rpt`); a
-  shallower tree needs an RTL change, and the RTL is frozen.
+- Setup margin is 23.2 ps at SS on run 17 (7.1 ps in run 16); the
+  endpoints of least slack are the interpolator's stage-1 registers.
 - One mutant survives although the mutant bars pass: bit 26 of Booth digit
   8 in the warp's projection trees stuck at 1. That digit reads r1[16:15],
   which is 01 for every point inside range, so no input reaches it.
@@ -171,7 +196,7 @@ and runs the whole sign-off and the project's own checks (`make checks`).
 | `make images` | routed layout, congestion and IR-drop pictures in `build/images/`, after `make signoff` |
 | `make stage-report`, `image` | stage timing report and placed layout picture |
 
-`build/` is created by make and is never committed.
+`build/` is created by make and is never committed. The back-end stages run at `BACKEND_THREADS` = 8; a rebuild repeats the databases only at the same count.
 
 ## Layout of the repository
 
