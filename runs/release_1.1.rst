@@ -11,8 +11,9 @@ metal revision byte), and the flow of commits 22c7f7d to e31e5fd (spare
 cells, revision cells kept and placed, the bank-edge stacks, the ECO stage
 that holds every clock net's wires, and views indexed by the clock pin's
 transition), rebuilt from synthesis at 8 threads in ``build/``. Its whole
-sign-off run passed and its figures are recorded (commit 02cb831). Section
-9 lists what the release still lacks, so it is not yet release 1.1.
+sign-off run passed and its figures are recorded (commit 02cb831), but two
+drc seed runs fail at the bank-edge stacks (section 6), so run 17 is not
+release 1.1. Section 9 lists what is open.
 Release 1.0.1 stays buildable from commit f379d69.
 
 1 Verdict
@@ -149,8 +150,29 @@ the copies.
 =====
 
 The whole sign-off run's drc check passed on its default sample of 47
-windows (27,262 stock markers in 17 stock rules). Seed runs on run 17's GDS
-are listed in section 8.
+windows (27,262 stock markers in 17 stock rules). Three seed runs followed
+(``signoff run signoff/nacrite.toml --only drc --seed N -j 2``, each with
+its own ``--out``, about 19 minutes each). Seed 1 passed. Seeds 2 and 3
+failed, with 540 and 599 markers in six rules that stock blocks do not
+break (``release_1.1/drc_seed2_fail.txt``, ``drc_seed3_fail.txt``):
+
+.. code-block:: text
+
+    fail rule/V8.S.1-2: 132 of 'Min. spacing between V8 : 57.nm' at (171.66, 62.10) ...
+    fail rule/V8.W.1: 288 of 'Exact width of a V8 instance' at (172.06, 64.35) ...
+    fail rule/M8.L.1, M8.W.1, M5.AUX.3, M6.AUX.3 at x = 171.1 to 172.1 um
+
+Every marker lies at x = 171.1 to 172.1 um, on the M9 strap that overhangs
+the east edge of ``u_src1_even`` and ``u_src1_odd``, where ``flow/pdn.tcl``
+copied the nearest strap's stacks to the middle of the overlap (x = 171.30
+um). The copy moves the whole stack, V8 array and M8 pad included, so the
+V8 array meant for a centred stack sits off the strap's centre, against the
+strap's own M8 crossings. The other two copied crossings (the west edge of
+the src0 banks) lie in windows that no run drew. The four runs drew 118 of
+the 234 windows (``release_1.1/drc_runs.txt``). So run 17 fails DRC and is
+not a release. The fix for the next run is to copy only the vias from M4 to
+M8 to the overlap and leave the M8 to M9 connection to the grid's own
+arrays, then to run the seeds again.
 
 7 View Checksums
 ================
@@ -161,14 +183,24 @@ The committed views are run 17's (commit 02cb831). Their sha256 sums are in
 8 Later Runs
 ============
 
-Filled in as the runs end.
+- Release run, ``signoff run signoff/nacrite.toml --release -j 8 --out
+  build/signoff/release`` on run 17: ``SIGNOFF PASS nacrite: 30 passed;
+  not applicable: frozen, antenna, levels, faults``, the record check 18 of
+  18, in about 18 minutes. It judges DRC on the default sample only, which
+  misses the failing windows of section 6.
+- The metal-only copies, ``signoff run signoff/nacrite_metal_eco.toml
+  --only slack,routing,frozen,equiv,lvs,parasitics,electrical -j 4`` with
+  ``-D final`` and ``-D synth`` at each copy: see section 5 for what had
+  ended when this record was written.
 
 9 Open at the Candidate
 =======================
 
 - ``make signoff`` from a clean clone of the release commit was not run,
   so its time is not known.
-- DRC coverage of all 234 windows on run 17's GDS is not complete.
+- Run 17 fails DRC in seeds 2 and 3 at the copied stacks on the src1
+  banks' east edge (section 6), so it cannot be released. DRC drew 118 of
+  the 234 windows.
 - The metal-only copies were not yet timed at SS and FF in both modes by
   ``signoff run --only`` with the metal-only configuration.
 - A revision bit's flip reroutes its net on the layers the router picks. It

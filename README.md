@@ -11,9 +11,10 @@ release 1.1 (`runs/release_1.1.rst`): it adds 100 spare-cell groups, a
 metal revision byte in the ID register, a metal-only ECO stage, an ECO
 stage that keeps every clock net's wires, and Liberty views indexed by the
 clock pin's transition. Its whole `signoff run signoff/nacrite.toml` gave
-SIGNOFF PASS. Release 1.1 is not complete: a clean-clone rebuild, full DRC
-window coverage and the sign-off of the metal-only copies are open (see
-Status). Release 1.0.1 (`runs/release_1.0.1.rst`, run 16, commit f379d69)
+SIGNOFF PASS, and so did `signoff run --release`, but drc runs with seeds
+2 and 3 fail at the via stacks that `flow/pdn.tcl` copies to the strap over
+the east edge of the src1 banks, so run 17 is not a release. Release 1.1
+is not complete (see Status). Release 1.0.1 (`runs/release_1.0.1.rst`, run 16, commit f379d69)
 is the last complete release. The north pin order and the outline are
 frozen, and the RTL is frozen at commit f2093a7.
 
@@ -52,7 +53,7 @@ name it.
 | Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 56.5% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl`, `make check-lef` |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | run 17: 0 violations in the default sample (47 of 234 windows); seed runs in `runs/release_1.1.rst`; LVS passes. Run 16: 53 drc runs, 218 windows | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
+| DRC, LVS | no class of error beyond a stock block's | run 17: default sample and seed 1 pass; seeds 2 and 3 FAIL at the bank-edge stacks (118 of 234 windows drawn); LVS passes. Run 16: 53 drc runs pass, 218 windows | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
 | Hand-off SDC against the block's constraints | within 1 ps | 0.000 ps at SS and FF in both modes | `make check-sdc` |
 | Liberty views against flat timing at the parent | every port, setup and hold, SS and FF, both clock edges: view at most 0.5 ps above flat, at most 20 ps below | -3.8 to +0.3 ps, clocks driven by BUFx12 directly and at an 80 ps edge | `make check-parent` |
 | ECO stage's port-path hold at FF against the final block's | within 1 ps | 0.262 ps | `make check-eco-ports` |
@@ -126,6 +127,11 @@ Closed:
 
 Open and weak points:
 
+- DRC fails on run 17: seeds 2 and 3 find 540 and 599 markers (V8.S.1-2,
+  V8.W.1, M8.L.1, M8.W.1, M5.AUX.3, M6.AUX.3) at x = 171.1 to 172.1 um, the
+  copied stacks on the strap over the src1 banks' east edge; the copy moves
+  the V8 array off the strap's centre. Seed 1 and the default sample pass;
+  the four runs drew 118 of 234 windows (`runs/release_1.1.rst`, section 6).
 - Release 1.1 is not complete. `make signoff` from a clean clone of its
   commit has not been run, so its time and byte-for-byte repetition at 8
   threads are not shown; the metal-only copies have not been timed at SS
@@ -141,7 +147,7 @@ Open and weak points:
 - SRAM supply stacks: four of the eight strap crossings over bank edges
   (the banks' pin edges) have no stack, because stacks there stopped the
   router at 83 violations in run 17's first route. Drop is 1.76% on VDD
-  (limit 3%).
+  (limit 3%). The four copied stacks break the DRC rules above.
 - A revision bit is flipped by rerouting its net; the pair is not laid out
   so that one change in one layer flips it.
 - `clk` skew at SS is 59.8 ps against the 60 ps design value (50.4 ps in
