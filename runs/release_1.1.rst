@@ -141,6 +141,15 @@ Router, opens                  0, 0, 1 net rerouted        0, 0, 6 nets rerouted
 Clock nets rewired             0 of 945                    0 of 945
 =============================  ==========================  ==========================
 
+Each copy was then judged by ``signoff run signoff/nacrite_metal_eco.toml
+--only slack,routing,frozen,equiv,lvs,parasitics,electrical -j 4``, with
+``-D final`` at the copy and ``-D synth`` at its intended netlist. All seven
+checks passed on both (``release_1.1/metal_eco_*_signoff.txt``): the
+``frozen`` check found 0 changes of ports, base layers, pins, pin order,
+outline and M8, M9, V7 and V8, and slack at SS, TT and FF in both modes is
+as on run 17 (setup +23.2 ps at SS, hold +7.3 ps at FF). DRC, power and IR
+were not run on the copies.
+
 ``make check-metal-eco-selftest`` saw each check fail on its bad input (a
 box on a base layer, the unpatched target, a report with one violation, an
 open net, one clock net's wire changed). Section 9 gives what was not run on
@@ -188,10 +197,8 @@ The committed views are run 17's (commit 02cb831). Their sha256 sums are in
   not applicable: frozen, antenna, levels, faults``, the record check 18 of
   18, in about 18 minutes. It judges DRC on the default sample only, which
   misses the failing windows of section 6.
-- The metal-only copies, ``signoff run signoff/nacrite_metal_eco.toml
-  --only slack,routing,frozen,equiv,lvs,parasitics,electrical -j 4`` with
-  ``-D final`` and ``-D synth`` at each copy: see section 5 for what had
-  ended when this record was written.
+- The metal-only copies: seven checks of ``signoff/nacrite_metal_eco.toml``
+  passed on each (section 5).
 
 9 Open at the Candidate
 =======================
@@ -201,8 +208,8 @@ The committed views are run 17's (commit 02cb831). Their sha256 sums are in
 - Run 17 fails DRC in seeds 2 and 3 at the copied stacks on the src1
   banks' east edge (section 6), so it cannot be released. DRC drew 118 of
   the 234 windows.
-- The metal-only copies were not yet timed at SS and FF in both modes by
-  ``signoff run --only`` with the metal-only configuration.
+- The metal-only copies were not judged by DRC, and the routed ECO copies
+  inherit run 17's failing stacks.
 - A revision bit's flip reroutes its net on the layers the router picks. It
   is not laid out so that one change in one layer flips it.
 - The ``clk`` skew at SS is 59.8 ps against 60 ps.

@@ -134,10 +134,10 @@ Open and weak points:
   the four runs drew 118 of 234 windows (`runs/release_1.1.rst`, section 6).
 - Release 1.1 is not complete. `make signoff` from a clean clone of its
   commit has not been run, so its time and byte-for-byte repetition at 8
-  threads are not shown; the metal-only copies have not been timed at SS
-  and FF in both modes by `signoff run --only` with
-  `signoff/nacrite_metal_eco.toml`; and DRC covers only the windows in
-  `runs/release_1.1.rst`, section 8.
+  threads are not shown, and DRC drew 118 of the 234 windows. The
+  metal-only copies passed seven checks of `signoff/nacrite_metal_eco.toml`
+  (slack in both modes at SS, TT and FF, routing, frozen, equivalence, LVS,
+  parasitics, electrical); DRC was not run on them.
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
   signal wires. On run 16's GDS, 53 whole drc runs drew 218 windows; 16 were
   not drawn (`runs/signoff_16.rst`, section 4). The project's
