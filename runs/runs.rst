@@ -36,11 +36,20 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 14   5be4a2e     128dc5d      checks, FAIL (check-parent)  +0.5; +0.5; +8.8       n/a       +9.9; +0.7   0         n/a         53,237        signoff_15.rst
 15   5be4a2e     1b61d0e      whole sign-off, PASS         +0.5; +0.5; +8.8       0; 0; 0   +9.9; +7.0   0         0; 0 rules  53,238        signoff_15.rst
 16   5be4a2e     ffaf5d0      whole sign-off, PASS         +0.5; +0.5; +7.1       0; 0; 0   +9.9; +6.8   0         0; 0 rules  53,240        signoff_16.rst
+17a  f2093a7     22c7f7d      route stopped, 83 markers    -0.3; n/a; n/a         n/a       n/a          0         n/a         54,855        release_1.1.rst
+17   f2093a7     e31e5fd      sign-off PASS, seeds FAIL    -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         s2+s3 FAIL  54,855        release_1.1.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
 next one, while the warp and variance stages were being restructured. Run 5
 was made on a copy of run 4's placed database, and its detailed routing was stopped at 80% of the first pass with 26,943 violations.
+Run 17a, the first route of run 17, copied via stacks to all eight strap
+crossings over bank edges and was stopped after 1 h 56 min of detailed
+routing with 83 markers that stubborn-tile iterations did not clear. Run
+17 leaves out the four at the banks' pin edges and was built from
+synthesis at 8 threads; its sign-off run and release run passed, but drc
+seeds 2 and 3 fail at the copied stacks on the src1 banks' east edge
+(``release_1.1.rst``, section 6).
 Run 11 used run 10's routed database and a scratch copy of ``flow/eco.tcl``
 with a 5 ps hold margin. Run 12 tried the new clock tree with a 15 ps hold
 margin at the tree and global route and was stopped after routing, since
@@ -75,5 +84,7 @@ pin order (``constraints/pin_order.txt``, interface datasheet section 1.1)
 and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um, held
 in ``flow/settings.tcl`` as ``core_size``) are frozen with it. After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+test, named in its commit message. The one such change is commit f2093a7,
+the metal revision byte of the ID register, from the review of the release
+1.1 plan (no metal-only fix was possible).
 
