@@ -200,6 +200,10 @@ The committed views are run 17's (commit 02cb831). Their sha256 sums are in
 - The metal-only copies: seven checks of ``signoff/nacrite_metal_eco.toml``
   passed on each (section 5).
 
+``make ci`` (``.ci/run`` with an empty environment and home) passed on a
+clean clone of commit f9c6d80 in 15 min 12 s; later commits change only
+records.
+
 9 Open at the Candidate
 =======================
 
