@@ -217,3 +217,9 @@ records.
 - A revision bit's flip reroutes its net on the layers the router picks. It
   is not laid out so that one change in one layer flips it.
 - The ``clk`` skew at SS is 59.8 ps against 60 ps.
+- The logic test case leaves its spare flop off the chains with SE and SI
+  tied low; the scan hook-up that specification 7.4 asks of a production
+  fix (finding M5) was not exercised.
+- A metal-only copy's database is about 11% larger than the release's, from
+  the special-wire copies made while nets are held; held pins leave the
+  stage without preferred access points.
