@@ -81,13 +81,44 @@ pdngen
 # ------------------------------------------------------------------
 
 # pdngen centres its four cuts on the strap, so a strap that overhangs a
-# bank's edge gets no stack. Those crossings take the stacks of the nearest
-# strap of the same net over the same macro, moved to the middle of the
-# overlap. The edge that carries the bank's pins is left without: stacks
-# there block the M5 access to the pins, and the router stopped at 83
-# violations it could not clear.
+# bank's edge gets no stack. Each such crossing takes the stack of the
+# nearest strap of the same net over the same macro, at the overhanging
+# strap's own centre, so that its M5 to M9 shapes stand exactly as pdngen
+# draws them on every other strap: the vias at the macro's M4 stripes and the
+# DRCFILL patches that pdngen adds on M5, M6 and M8 between them. The strap's
+# own M8 to M9 arrays are not copied again. Run 17 moved whole stacks to the
+# middle of the overlap instead, which put a second V8 array across the
+# strap's own, left the M5 and M6 pads without their patches and the M9 pad
+# beside the strap (540 and 599 markers in DRC seeds 2 and 3).
+# The stack's M4 pad is as wide as the strap; where that would run past the
+# end of the stripe, the stack takes a copy of the M4 to M5 via whose M4 pad
+# ends 20 nm past its cuts, inside the stripe. Where the stripe ends under
+# the strap, the stack moves inwards until its cuts and pads are on the
+# stripe, and its M9 pad narrows by as much. A crossing with no room for a
+# stack gets none and is reported.
+# The edge that carries the bank's pins is left without: stacks there block
+# the M5 access to the pins, and the router stopped at 83 violations it
+# could not clear (run 17a).
 set block [ord::get_db_block]
 set added_stacks 0
+set short_vias [dict create]
+# A copy of a via with its M4 pad 20 nm past its cuts, or its M9 pad
+# narrowed by the given amount on each side
+proc pdn_short_via {block via layer trim} {
+    global short_vias
+    set name "[$via getName]_${layer}_$trim"
+    if {[dict exists $short_vias $name]} { return [dict get $short_vias $name] }
+    set params [$via getViaParams]
+    if {$layer eq "M4"} {
+        $params setXBottomEnclosure 20
+    } else {
+        $params setXTopEnclosure [expr {[$params getXTopEnclosure] - $trim}]
+    }
+    set short [odb::dbVia_create $block $name]
+    $short setViaParams $params
+    dict set short_vias $name $short
+    return $short
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
 
@@ -163,19 +194,93 @@ foreach inst [$block getInsts] {
                     set model_distance $distance
                 }
             }
-            set left  [expr {max([$strap xMin], $pin_left)}]
-            set right [expr {min([$strap xMax], $pin_right)}]
-            set x [expr {($left + $right) / 2}]
+            set model_centre [expr {([$model xMin] + [$model xMax]) / 2}]
 
+            # The model's stacks: the rows where an M4 to M5 via meets the stripes
+            set rows {}
+            set vias {}
+            set patches {}
             foreach swire [$net getSWires] {
-                foreach via [$swire getWires] {
-                    if {![$via isVia]} continue
-                    lassign [$via getViaXY] via_x via_y
-                    if {$via_x < [$model xMin] || $via_x > [$model xMax] || $via_y < $bottom || $via_y > $top} continue
-                    odb::dbSBox_create $swire [$via getBlockVia] $x $via_y STRIPE
-                    incr added_stacks
+                foreach shape [$swire getWires] {
+                    if {[$shape isVia]} {
+                        lassign [$shape getViaXY] via_x via_y
+                        if {$via_x != $model_centre || $via_y < $bottom || $via_y > $top} continue
+                        lappend vias [list $swire $shape $via_y]
+                        if {[[[$shape getBlockVia] getBottomLayer] getName] eq "M4"} {
+                            lappend rows $via_y
+                        }
+                    } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+                        if {[$shape xMin] < [$model xMin] || [$shape xMax] > [$model xMax]} continue
+                        lappend patches [list $swire $shape]
+                    }
                 }
             }
+
+            # Room on the stripe. The stack stands at the strap's centre
+            # unless its cuts and M5 to M8 pads, or an M4 pad 20 nm past the
+            # cuts, would leave the stripe: then it moves inwards just enough,
+            # and its M9 pad narrows by as much so that it stays on the strap.
+            set half 0
+            foreach entry $vias {
+                lassign $entry swire shape via_y
+                if {$via_y ni $rows} continue
+                foreach box [[$shape getBlockVia] getBoxes] {
+                    set layer [[$box getTechLayer] getName]
+                    if {$layer in {M4 M9}} continue
+                    set half [expr {max($half, -[$box xMin], [$box xMax])}]
+                    if {$layer eq "V4"} { set half [expr {max($half, -[$box xMin] + 20, [$box xMax] + 20)}] }
+                }
+            }
+            set x [expr {min(max($centre, $pin_left + $half), $pin_right - $half)}]
+            set trim [expr {abs($x - $centre)}]
+            set fits [expr {$x - $half >= $pin_left && $x + $half <= $pin_right && $trim <= 200}]
+            set copies {}
+            foreach entry $vias {
+                lassign $entry swire shape via_y
+                if {$via_y ni $rows} continue
+                set via [$shape getBlockVia]
+                foreach box [$via getBoxes] {
+                    set layer [[$box getTechLayer] getName]
+                    if {$layer eq "M4" && ($x + [$box xMin] < $pin_left || $x + [$box xMax] > $pin_right)} {
+                        set via [pdn_short_via $block $via M4 0]
+                    }
+                    if {$layer eq "M9" && $trim > 0} {
+                        set via [pdn_short_via $block $via M9 $trim]
+                    }
+                }
+                lappend copies [list $swire $via $via_y]
+            }
+            set dx [expr {$x - $model_centre}]
+            set row_patches {}
+            foreach entry $patches {
+                lassign $entry swire shape
+                set inside 0
+                foreach row $rows {
+                    if {$row >= [$shape yMin] && $row <= [$shape yMax]} { set inside 1 }
+                }
+                if {!$inside} continue
+                if {[$shape xMin] + $dx < $pin_left || [$shape xMax] + $dx > $pin_right} { set fits 0 }
+                lappend row_patches $entry
+            }
+            if {!$fits || [llength $rows] == 0} {
+                puts [format "pdn: no stack at %s, %s strap at x = %.3f um: the stack would leave the stripe (%.3f to %.3f um)" \
+                    [$inst getName] $net_name [expr {$centre / 1000.0}] \
+                    [expr {$pin_left / 1000.0}] [expr {$pin_right / 1000.0}]]
+                continue
+            }
+            foreach entry $copies {
+                lassign $entry swire via via_y
+                odb::dbSBox_create $swire $via $x $via_y STRIPE
+                incr added_stacks
+            }
+            foreach entry $row_patches {
+                lassign $entry swire shape
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [expr {[$shape xMin] + $dx}] [$shape yMin] [expr {[$shape xMax] + $dx}] [$shape yMax] DRCFILL
+            }
+            puts [format "pdn: %d stacks (%d vias, %d patches) at %s, %s strap at x = %.3f um, stacks at x = %.3f um, copied from x = %.3f um" \
+                [llength $rows] [llength $copies] [llength $row_patches] [$inst getName] $net_name \
+                [expr {$centre / 1000.0}] [expr {$x / 1000.0}] [expr {$model_centre / 1000.0}]]
         }
     }
 }
