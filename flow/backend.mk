@@ -13,7 +13,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: images scan spares cts route eco eco-clock finish spef views gds handoff \
-        check-shift check-xprop check-slvt check-refill check-clock check-spares checks check-selftest
+        check-shift check-xprop check-slvt check-refill check-clock check-spares check-stacks check-stacks-selftest checks check-selftest
 
 # ------------------------------------------------------------------
 # Scan chains
@@ -245,6 +245,23 @@ check-spares: $(FINAL)/nacrite.odb scripts/spare_map.tcl scripts/spare_report.py
 	SPARE_DB=$< SPARE_MAP=$(SPARES)/map.txt $(OPENROAD) scripts/spare_map.tcl > $(SPARES)/map.log 2>&1 \
 	    || { tail -20 $(SPARES)/map.log; exit 1; }
 	python3 scripts/spare_report.py --map $(SPARES)/map.txt --report $(SPARES)/spares.txt --picture $(SPARES)/spares.png
+
+# Supply pads and cuts over the macros (scripts/macro_stacks.py): run by
+# hand, not part of 'checks'. Its failing case adds a 40 nm M5 box beside one
+# pad, which bends it.
+STACKS := $(BUILD)/stacks
+check-stacks: $(FINAL)/nacrite.odb scripts/macro_stacks.tcl scripts/macro_stacks.py
+	mkdir -p $(STACKS)
+	STACK_DB=$< STACK_OUT=$(STACKS)/dump.txt $(OPENROAD) scripts/macro_stacks.tcl > $(STACKS)/dump.log 2>&1 \
+	    || { tail -20 $(STACKS)/dump.log; exit 1; }
+	python3 scripts/macro_stacks.py --dump $(STACKS)/dump.txt --report $(STACKS)/stacks.txt
+
+check-stacks-selftest: check-stacks
+	awk '$$1 == "shape" && $$3 == "M5" && !done { print; print "shape", $$2, "M5", $$6, $$5, $$6 + 40, $$5 + 40; done = 1; next } { print }' \
+	    $(STACKS)/dump.txt > $(STACKS)/bad_dump.txt
+	if python3 scripts/macro_stacks.py --dump $(STACKS)/bad_dump.txt --report $(STACKS)/bad_stacks.txt; then \
+	    echo "check-stacks-selftest: FAIL, a bent M5 pad passed"; exit 1; fi
+	@echo "check-stacks-selftest: PASS, the check rejected a bent M5 pad"
 
 checks: check-shift check-xprop check-slvt check-refill check-clock check-lef check-sdc check-chains check-parent \
         check-eco-ports check-spares
