@@ -457,11 +457,20 @@ no pad on M5 to M8 is wider than those layers allow across their direction
 (M5.W.2 and M7.W.2). Eight of these crossings, the straps that overhang the
 east and west edges of the four source banks, lie only 0.95 to 1.07 um onto
 the macro, where pdngen, which centres its four cuts on the strap, places
-none. ``flow/pdn.tcl`` copies the stacks of the nearest strap of the same
-net over the same macro to the middle of the overlap at the four crossings
-on the banks' outer edges. The four on the edges that carry the banks' pins
-stay without a stack, because the pads on M5 to M8 would stand where the
-router reaches the pins from M5. The block is fed from its
+none. At the four crossings on the banks' outer edges, ``flow/pdn.tcl``
+copies the stack rows of the nearest strap of the same net over the same
+macro, with the patches that pdngen draws between their pads, to the
+strap's centre, so that every pad and cut stands as on the other straps.
+The strap keeps its own M8 to M9 arrays. Where the M4 pad of a centred
+stack would run past the end of the stripe, the M4 to M5 via takes an M4
+pad 20 nm past its cuts. On the src0 banks the stripe ends 0.17 um from
+the strap's centre, so the stack moves 33 nm inwards and its M9 pad
+narrows by as much. The
+four crossings on the edges that carry the banks' pins stay without a
+stack, because the pads on M5 to M8 would stand where the router reaches
+the pins from M5. ``make check-stacks`` sees every pad on M5 to M8 over
+the macros rectangular and every cut of its layer's size.
+The block is fed from its
 M9 straps at the
 parent's bump points, modelled as one feed point per rail every 50 um, 12 a
 rail (``signoff/nacrite.toml``, ``[power]``).
