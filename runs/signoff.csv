@@ -11,7 +11,7 @@ nacrite,hold_slack_ns,0.007284
 nacrite,max_delays_ns,10.9375
 nacrite,period_ns,0.9375
 nacrite,power_mw,53.0983
-nacrite,setup_slack_ns,0.023222
+nacrite,setup_slack_ns,0.023224
 nacrite,synth_cells,48232
 nacrite,timed_endpoints,28990
-nacrite,wire_length_um,261526
+nacrite,wire_length_um,261523
