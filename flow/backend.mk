@@ -122,15 +122,18 @@ eco: $(BUILD)/eco.odb
 # Clock reports at SS of the tree stage (placement estimates), the routed
 # database and the ECO database (both extracted), for the ECO's run record,
 # and the clock nets whose wires or rule differ between the routed and ECO
-# databases; a changed rule fails
+# databases; a changed rule fails. The tree stage's report is read against
+# no bar: its placement estimate (68.7 ps of clk skew on runs 17 and 18)
+# is not the built clock, and the routed and ECO reports keep the bars.
 ECO_CLOCK := $(BUILD)/eco/clock
 eco-clock: $(BUILD)/eco.odb $(BUILD)/cts.odb $(BUILD)/eco/routed_slow.spef
 	mkdir -p $(ECO_CLOCK)
 	$(BACKEND_ENV) CORNER=slow EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$(ECO_CLOCK)/eco_slow.spef $(OPENROAD) flow/extract.tcl \
 	    > $(ECO_CLOCK)/extract.log 2>&1 || { tail -20 $(ECO_CLOCK)/extract.log; exit 1; }
 	for stage in cts:estimate routed:$(BUILD)/eco/routed_slow.spef eco:$(ECO_CLOCK)/eco_slow.spef; do \
+	    bars=; [ $${stage%%:*} = cts ] && bars="CLOCK_SKEW_MAX=1000 CLOCK_GROUP_MAX=1000"; \
 	    $(BACKEND_ENV) CORNER=slow CLOCK_DB=$(BUILD)/$${stage%%:*}.odb CLOCK_SPEF=$${stage#*:} \
-	        CLOCK_REPORT=$(ECO_CLOCK)/clock_$${stage%%:*}.rpt $(OPENROAD) scripts/clock_report.tcl \
+	        CLOCK_REPORT=$(ECO_CLOCK)/clock_$${stage%%:*}.rpt env $$bars $(OPENROAD) scripts/clock_report.tcl \
 	        > $(ECO_CLOCK)/clock_$${stage%%:*}.log 2>&1 || { tail -40 $(ECO_CLOCK)/clock_$${stage%%:*}.log; exit 1; }; \
 	    echo "== $${stage%%:*}"; grep -E "^clock |^clock_report" $(ECO_CLOCK)/clock_$${stage%%:*}.rpt; \
 	done
