@@ -12,8 +12,9 @@ clock trees and its power grid inside. It runs on the core clock ``clk``
 (937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
 each other. The function, ports and registers are given in the interface
 datasheet and the design in the block specification. Every figure measured on
-a layout names its run. Run 16 is the signed-off run of release 1.0.1
-(``runs/signoff_16.rst``, ``runs/release_1.0.1.rst``); run 15 was that of
+a layout names its run. Run 18 is the signed-off run of release 1.1
+(``runs/release_1.1.rst``); run 16 was that of release 1.0.1
+(``runs/signoff_16.rst``, ``runs/release_1.0.1.rst``) and run 15 that of
 release 1.0 (``runs/signoff_15.rst``, ``runs/release_1.0.rst``).
 
 1 Views
@@ -115,8 +116,8 @@ The clock pins' capacitances are listed below, at SS, TT and FF.
 ========  ================================  ================================
 Pin       ``nacrite_CORNER.lib``            ``nacrite_CORNER_min.lib``
 ========  ================================  ================================
-``clk``   run 16: 11.55, 11.64, 11.78 fF    run 16: 2.24, 2.25, 2.27 fF
-``hclk``  run 16: 5.00, 5.09, 5.23 fF       run 16: 0.69, 0.70, 0.71 fF
+``clk``   run 18: 11.16, 11.25, 11.39 fF    run 18: 2.18, 2.19, 2.21 fF
+``hclk``  run 18: 4.63, 4.72, 4.86 fF       run 18: 0.65, 0.65, 0.66 fF
 ========  ================================  ================================
 
 Every arc carries the block's own on-chip variation (5% on cells and nets,
@@ -165,9 +166,9 @@ and annotates the instance with ``read_spef -path`` and the SPEF of the
 corner, after its own nets. The kit has one set of extraction rules, so the
 three SPEF files are extracted with the same rules. Read so, OpenSTA leaves
 out the block's coupling capacitors on the node named after each port (the
-instance's hierarchical pin at the parent), 1.5 fF over 134 ports in run 16,
-up to 0.42 fF on one (``cost_tdata[25]``), which the block's own timing and
-its views count. The parent check (section 3.3) puts each port's total on
+instance's hierarchical pin at the parent), 0.55 fF over 131 ports in run
+18 (``make check-parent``; 1.5 fF over 134 ports in run 16, up to 0.42 fF on
+``cost_tdata[25]``), which the block's own timing and its views count. The parent check (section 3.3) puts each port's total on
 the parent's net of that port as grounded capacitance, and a parent that
 times the block flat does the same.
 
@@ -179,7 +180,9 @@ times the block flat does the same.
 
 The north edge abuts the depth processor's stream switch. Its pins follow
 ``constraints/pin_order.txt`` and are frozen with the outline. The east and
-south edges carry no pins. The pin groups lie as below in run 15's abstract,
+south edges carry no pins. The pin groups lie as below in the abstract of
+run 15 and of every later run (the pins are frozen, and ``make check-lef``
+compares them on each),
 with x and y in um from the block's lower-left corner.
 
 ======================  ===========  ====  ======================  ==========
@@ -242,14 +245,14 @@ views count from the edge at the pin and are indexed by its transition.
 ======================================================  ==========================  ==========================
 Figure                                                  ``clk``                     ``hclk``
 ======================================================  ==========================  ==========================
-Mean clock arrival at the registers, SS                 run 16: 283.4 ps            run 16: 127.5 ps
-Mean clock arrival at the registers, TT                 run 16: 204.1 ps            run 16: 92.6 ps
-Mean clock arrival at the registers, FF                 run 16: 160.5 ps            run 16: 73.2 ps
-Largest distance of a port register from the mean, SS   run 16: 20.1 ps             run 16: 5.4 ps
+Mean clock arrival at the registers, SS                 run 18: 283.3 ps            run 18: 126.4 ps
+Mean clock arrival at the registers, TT                 run 18: 204.1 ps            run 18: 92.0 ps
+Mean clock arrival at the registers, FF                 run 18: 160.6 ps            run 18: 73.0 ps
+Largest distance of a port register from the mean, SS   run 18: 27.5 ps             run 18: 3.7 ps
 Limit of that distance, 5% of the period                47 ps                       125 ps
-Sign-off ``clock_skew_ns``                              run 16: 38.3 ps             not reported
-Insertion delay over every clock sink, TT and SS        run 16: 218.8, 304.1 ps     run 16: 99.7, 137.5 ps
-Skew over every clock sink, TT and SS                   run 16: 38.9, 50.4 ps       run 16: 8.6, 10.5 ps
+Sign-off ``clock_skew_ns``                              run 18: 49.1 ps             not reported
+Insertion delay over every clock sink, TT and SS        run 18: 218.8, 304.1 ps     run 18: 99.1, 136.4 ps
+Skew over every clock sink, TT and SS                   run 18: 47.2, 59.8 ps       run 18: 7.9, 8.6 ps
 ======================================================  ==========================  ==========================
 
 The figures over every clock sink come from ``scripts/clock_report.tcl`` on
@@ -267,9 +270,9 @@ to the limit behind that buffer is listed beside them.
 Corner  ``clk``                     ``hclk``                    Wiring for the limit,
                                                                 ``clk``, ``hclk``
 ======  ==========================  ==========================  ===========================
-SS      run 16: 20.9 to 80 ps       run 16: 14.3 to 80 ps       run 16: 57.7, 64.3 fF
-TT      run 16: 14.5 to 80 ps       run 16: 10.0 to 80 ps       run 16: 93.1, 99.6 fF
-FF      run 16: 11.3 to 80 ps       run 16: 8.0 to 80 ps        run 16: 127.7, 134.2 fF
+SS      run 18: 20.5 to 80 ps       run 18: 14.0 to 80 ps       run 18: 58.1, 64.6 fF
+TT      run 18: 14.2 to 80 ps       run 18: 9.8 to 80 ps        run 18: 93.5, 100.0 fF
+FF      run 18: 11.1 to 80 ps       run 18: 7.8 to 80 ps        run 18: 128.1, 134.6 fF
 ======  ==========================  ==========================  ===========================
 
 3.2 Port Budgets
@@ -398,7 +401,8 @@ on an internal path.
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. Its grid
 is built by ``flow/pdn.tcl`` with the sizes of ``flow/settings.tcl``, as
 listed below. Positions are strap centres in um from the block's lower-left
-corner, with k counting from 0, and the counts are those of run 15's layout.
+corner, with k counting from 0, and the counts are those of runs 15 to 18,
+whose grid settings are the same.
 
 ======  ===========  ==========  ================  ====================================  ====================
 Layer   Direction    Width (um)  Pitch a net (um)  Centres (um)                          Count
@@ -417,9 +421,11 @@ The first M9 strap lies 2.0 um inside the core edge and the first M8 strap
 reach every M9 strap through a via stack of at most two cuts a layer, the M8
 straps join the M9 straps where they cross, and the SRAMs' M4 supply stripes
 join the M9 straps that cross a macro through stacks of at most four cuts a
-layer (wider pads would break M5.W.2 and M7.W.2). A strap that overhangs a
-macro's edge gets no stack there, since pdngen centres the four cuts on the
-strap.
+layer (wider pads would break M5.W.2 and M7.W.2). pdngen places no stack
+where a strap overhangs a macro's edge, since it centres the four cuts on
+the strap; ``flow/pdn.tcl`` adds them at the four such crossings on the
+source banks' outer edges and leaves the four on their pin edges without
+(specification, section 8).
 
 4.2 Feed Points
 ---------------
@@ -451,11 +457,11 @@ below.
 ================================================  ==================================================
 Figure                                            Value
 ================================================  ==================================================
-Static drop of the block on ``VDD``               run 15: 1.83% (12.8 mV), worst at ``u_src0_even``
-Static drop of the block on ``VSS``               run 15: 1.70% (11.9 mV), worst at ``u_src1_even``
-Left to the parent on ``VDD``                     run 15: 1.17% (8.2 mV)
-Left to the parent on ``VSS``                     run 15: 1.30% (9.1 mV)
-Power on the sustained workload at TT             run 15: 52.8 mW, 34.6 mW of it in the macros
+Static drop of the block on ``VDD``               run 18: 1.76% (12.3 mV), worst at ``u_src0_even``
+Static drop of the block on ``VSS``               run 18: 1.68% (11.8 mV), worst at ``u_ref``
+Left to the parent on ``VDD``                     run 18: 1.24% (8.7 mV)
+Left to the parent on ``VSS``                     run 18: 1.32% (9.2 mV)
+Power on the sustained workload at TT             run 18: 53.1 mW, 34.6 mW of it in the macros
 Power that the grid is sized for                  60 mW (86 mA at 0.7 V)
 ================================================  ==================================================
 
@@ -542,18 +548,18 @@ has been simulated, and no capture patterns exist.
 6.2 Chains
 ----------
 
-The chains of run 15 are listed below. Each chain i runs from ``scan_in[i]``
+The chains of run 18 are listed below; runs 15 to 17 had the same. Each chain i runs from ``scan_in[i]``
 to ``scan_out[i]``, and no chain crosses between the clocks, so none has a
 lockup latch.
 
 ====================  ======  ==========================================  ================================
 Chains                Clock   Flops a chain                               ``scan_out`` against ``scan_in``
 ====================  ======  ==========================================  ================================
-0 and 7               clk     run 15: 445                                 inverted
-1 to 6 and 8 to 13    clk     run 15: 446                                 not inverted
-14                    hclk    run 15: 348                                 not inverted
-15                    hclk    run 15: 349                                 inverted
-All 16                both    run 15: 6,939, 6,242 on clk, 697 on hclk
+0 and 7               clk     run 18: 445                                 inverted
+1 to 6 and 8 to 13    clk     run 18: 446                                 not inverted
+14                    hclk    run 18: 348                                 not inverted
+15                    hclk    run 18: 349                                 inverted
+All 16                both    run 18: 6,939, 6,242 on clk, 697 on hclk
 ====================  ======  ==========================================  ================================
 
 7 Metal-only Fixes
