@@ -336,34 +336,35 @@ as the view runs and the flat runs read it.
 Edge     Parent wiring, ``clk``,     Transition at ``clk``,          Transition at ``clk``,
          ``hclk``                    ``hclk``, SS, view (flat)       ``hclk``, FF, view (flat)
 =======  ==========================  ==============================  ==============================
-Direct   none                        run 16: 20.9, 15.0 ps           run 16: 11.3, 8.0 ps
-                                     (20.9, 14.9 ps)                 (8.7, 7.9 ps)
-Limit    57.4, 63.9 fF at SS;        run 16: 79.7, 79.6 ps           run 16: 79.7, 79.7 ps
-         127.2, 133.7 fF at FF       (81.6, 81.2 ps)                 (80.8, 80.7 ps)
+Direct   none                        run 18: 20.5, 14.8 ps           run 18: 11.1, 7.9 ps
+                                     (21.5, 14.7 ps)                 (9.0, 7.8 ps)
+Limit    57.4, 63.9 fF at SS;        run 18: 79.3, 79.3 ps           run 18: 79.5, 79.5 ps
+         127.2, 133.7 fF at FF       (81.1, 80.8 ps)                 (80.6, 80.5 ps)
 =======  ==========================  ==============================  ==============================
 
-In run 16 every port's view slack was within the figures below of the flat
-one (view less flat; a positive figure is optimism).
+In run 18 every port's view slack was within the figures below of the flat
+one (view less flat; a positive figure is optimism; ``scripts/parent_groups.py``
+on the check's per-port files).
 
 ============  =====  ==================  ==================  ==================  ==================
 Port group    Check  SS, direct          SS, limit           FF, direct          FF, limit
 ============  =====  ==================  ==================  ==================  ==================
-Stream in     setup  -2.90 to -2.59 ps   -3.54 to -3.23 ps   -1.14 to -0.83 ps   -1.93 to -1.62 ps
-Stream in     hold   -3.09 to -2.82 ps   -0.74 to -0.47 ps   -2.02 to -1.81 ps   -0.31 to -0.10 ps
-Stream out    setup  -3.13 to -3.10 ps   -0.78 to -0.75 ps   -2.12 to -2.07 ps   -0.41 to -0.36 ps
-Stream out    hold   -2.56 to -2.54 ps   -3.20 to -3.18 ps   -0.80 to -0.77 ps   -1.58 to -1.55 ps
-AHB-Lite in   setup  -2.27 to -2.13 ps   -1.96 to -1.82 ps   -1.04 to -0.94 ps   -1.03 to -0.92 ps
-AHB-Lite in   hold   -0.48 to -0.28 ps   -0.02 to +0.18 ps   -0.45 to -0.30 ps   -0.02 to +0.14 ps
-AHB-Lite out  setup  -0.53 to -0.52 ps   -0.07 to -0.06 ps   -0.50 to -0.45 ps   -0.06 to -0.02 ps
-AHB-Lite out  hold   -1.98 to -1.97 ps   -1.67 to -1.66 ps   -0.86 to -0.85 ps   -0.84 to -0.83 ps
+Stream in     setup  -3.25 to -2.70 ps   -3.77 to -3.23 ps   -1.28 to -0.93 ps   -1.99 to -1.64 ps
+Stream in     hold   -2.75 to -2.15 ps   -0.55 to +0.04 ps   -1.86 to -1.47 ps   -0.25 to +0.13 ps
+Stream out    setup  -2.79 to -2.77 ps   -0.59 to -0.57 ps   -1.95 to -1.90 ps   -0.35 to -0.29 ps
+Stream out    hold   -2.66 to -2.64 ps   -3.19 to -3.17 ps   -0.85 to -0.83 ps   -1.56 to -1.54 ps
+AHB-Lite in   setup  -2.18 to -2.02 ps   -1.86 to -1.70 ps   -1.08 to -0.91 ps   -1.03 to -0.86 ps
+AHB-Lite in   hold   -0.37 to -0.13 ps   +0.03 to +0.27 ps   -0.37 to -0.20 ps   +0.01 to +0.18 ps
+AHB-Lite out  setup  -0.43 to -0.41 ps   -0.02 to -0.00 ps   -0.41 to -0.38 ps   -0.04 to -0.00 ps
+AHB-Lite out  hold   -1.89 to -1.89 ps   -1.58 to -1.57 ps   -0.85 to -0.83 ps   -0.80 to -0.78 ps
 ============  =====  ==================  ==================  ==================  ==================
 
-The views read the port paths up to 3.5 ps worse than flat timing, mostly
+The views read the port paths up to 3.8 ps worse than flat timing, mostly
 because each view gives the parent's buffer the end of the clock pin's
 capacitance that costs slack in its analysis (section 1.2). The gap is
 widest on ``clk``, whose net to the root buffer (10.4 fF behind 1.9 kohm)
-shields more of its capacitance. The AHB-Lite inputs' hold reads up to
-0.2 ps better with the views on the limit edge: the view puts each input's
+shields more of its capacitance. The inputs' hold reads up to 0.27 ps
+better with the views on the limit edge: the view puts each input's
 wiring on the parent's driver as one lumped capacitance, which the wire's
 resistance shields in part in flat timing. Flat timing stays the check that
 measured the views, and a parent that times the block flat puts the block's
@@ -380,17 +381,17 @@ and the difference that the same check measured are listed below.
 ============================================================  ==========================  ================================================
 Figure                                                        Value                       Measured by
 ============================================================  ==========================  ================================================
-Hold margin left inside the block, worst at SS and FF         run 16: 14.2, 6.8 ps        sign-off ``slack`` on the extracted layout
-Internal hold, flat less the block alone, SS and FF           run 16: +0.1, +0.0 ps       ``make check-parent``, either edge
+Hold margin left inside the block, worst at SS and FF         run 18: 11.4, 7.3 ps        sign-off ``slack`` on the extracted layout
+Internal hold, flat less the block alone, SS and FF           run 18: +0.0, +0.0 ps       ``make check-parent``, either edge
 ============================================================  ==========================  ================================================
 
 The margin follows the 5 ps floor that the block keeps beyond its 8 ps
 uncertainty. It was put in by the routed-database ECO on extracted
 parasitics with an 8 ps margin, in a session with the FF corner alone, so
 that the port paths are timed from the register that sign-off takes at FF;
-its port-path hold agreed with the final block's within 0.03 ps
-(``make check-eco-ports``). The worst hold inside the block at FF is 6.8 ps,
-on an internal path.
+its port-path hold agreed with the final block's within 0.024 ps on run 18
+(``make check-eco-ports``). The worst hold inside the block at FF is 7.3 ps
+on run 18, on an internal path.
 
 4 Power
 =======
