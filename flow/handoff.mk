@@ -122,16 +122,24 @@ drc-full-die: $(FINAL)/nacrite.gds
 	python3 scripts/drc_full_die.py --gds $(FINAL)/nacrite.gds --out $(BUILD)/drc_full_die --threads 4
 
 # The whole deck on the windows that no sampled drc run draws; the stock rules
-# are those of the markers that the whole sign-off run's drc did not judge
-DRC_WINDOWS ?= runs/signoff_15/drc_runs.txt
+# are those of the markers that the listed sign-off drc runs did not judge
+# (DRC_STOCK, their --out folders); the macros are drawn as their LEF pins,
+# as the command takes them
+DRC_WINDOWS ?= runs/release_1.1/drc_runs.txt
 DRC_STOCK   ?= $(BUILD)/signoff/nacrite
-drc-undrawn: $(FINAL)/nacrite.gds
+drc-undrawn: $(FINAL)/nacrite.gds $(FINAL)/nacrite.odb scripts/macro_pins.tcl
+	mkdir -p $(BUILD)/drc_undrawn
+	PINS_DB=$(FINAL)/nacrite.odb PINS_OUT=$(BUILD)/drc_undrawn/macro_pins.txt $(OPENROAD) scripts/macro_pins.tcl \
+	    > $(BUILD)/drc_undrawn/macro_pins.log 2>&1 || { tail -20 $(BUILD)/drc_undrawn/macro_pins.log; exit 1; }
 	python3 scripts/drc_undrawn.py --gds $(FINAL)/nacrite.gds --windows $(DRC_WINDOWS) \
-	    --die 174.042 125.550 --grid 18 13 --stock $(DRC_STOCK) --out $(BUILD)/drc_undrawn --threads 4
+	    --die 174.042 125.550 --grid 18 13 --stock $(DRC_STOCK) --out $(BUILD)/drc_undrawn --threads 4 \
+	    --macro-pins $(BUILD)/drc_undrawn/macro_pins.txt
 
-# Its failing case: a 10 nm wide M3 box (the deck's M3 width rule wants
-# 18 nm) in the middle of window 0, checked on that window alone
-drc-undrawn-selftest: $(FINAL)/nacrite.gds
+# Its failing cases: a 10 nm wide M3 box (the deck's M3 width rule wants
+# 18 nm) in the middle of window 0, checked on that window alone; and an M4
+# box 20 nm west of a u_depth pin inside the macro (M4.S.2 wants 40 nm),
+# window 5 with the macros drawn, which the pin-to-pin exclusion must not hide
+drc-undrawn-selftest: $(FINAL)/nacrite.gds $(FINAL)/nacrite.odb
 	mkdir -p $(BUILD)/selftest/drc_undrawn
 	python3 scripts/inject_shape.py --gds $< --out $(BUILD)/selftest/drc_undrawn/bad.gds \
 	    --layer 30 0 --box 4.80 4.60 4.81 5.10
@@ -141,7 +149,18 @@ drc-undrawn-selftest: $(FINAL)/nacrite.gds
 	        --stock $(DRC_STOCK) --out $(BUILD)/selftest/drc_undrawn/out --threads 4 \
 	        > $(BUILD)/selftest/drc_undrawn/report.log; then cat $(BUILD)/selftest/drc_undrawn/report.log; exit 1; fi
 	grep "^drc_undrawn: FAIL, .*M3\\.W" $(BUILD)/selftest/drc_undrawn/report.log
-	@echo "drc-undrawn-selftest: PASS, the check rejected a GDS with a 10 nm M3 box in window 0"
+	PINS_DB=$(FINAL)/nacrite.odb PINS_OUT=$(BUILD)/selftest/drc_undrawn/macro_pins.txt $(OPENROAD) scripts/macro_pins.tcl \
+	    > $(BUILD)/selftest/drc_undrawn/macro_pins.log 2>&1 || { tail -20 $(BUILD)/selftest/drc_undrawn/macro_pins.log; exit 1; }
+	python3 scripts/inject_shape.py --gds $< --out $(BUILD)/selftest/drc_undrawn/bad_pin.gds \
+	    --layer 40 0 --box 48.686 2.208 48.726 2.232
+	echo "never drawn: 1: 5" > $(BUILD)/selftest/drc_undrawn/windows_pin.txt
+	if python3 scripts/drc_undrawn.py --gds $(BUILD)/selftest/drc_undrawn/bad_pin.gds \
+	        --windows $(BUILD)/selftest/drc_undrawn/windows_pin.txt --die 174.042 125.550 --grid 18 13 \
+	        --stock $(DRC_STOCK) --out $(BUILD)/selftest/drc_undrawn/out_pin --threads 4 \
+	        --macro-pins $(BUILD)/selftest/drc_undrawn/macro_pins.txt \
+	        > $(BUILD)/selftest/drc_undrawn/report_pin.log; then cat $(BUILD)/selftest/drc_undrawn/report_pin.log; exit 1; fi
+	grep "^drc_undrawn: FAIL, .*M4\.S\.2" $(BUILD)/selftest/drc_undrawn/report_pin.log
+	@echo "drc-undrawn-selftest: PASS, the check rejected a GDS with a 10 nm M3 box in window 0 and an M4 box 20 nm from a macro pin in window 5"
 
 # ------------------------------------------------------------------
 # Abstract against the database and the pin order

@@ -19,6 +19,11 @@
 # every marker in its drc/violations.txt lies in a rule that the check
 # counted and did not judge. A marker in such a rule is counted and
 # printed, not judged.
+#
+# The macros have no layout in the GDS, and the sign-off's drc takes them
+# as their LEF pins. With --macro-pins (written by scripts/macro_pins.tcl)
+# the check draws those pins into the GDS before clipping, as the command
+# does; without it, a via pad over a macro pin stands alone.
 
 import argparse
 import collections
@@ -110,6 +115,25 @@ def deck_text(kit_deck, threads):
     return "\n".join(out) + "\n", sections
 
 
+def abstract_only(values, pin_edges, dbu):
+    """True where the marker is made of edges only, each on a pin's boundary"""
+    if pin_edges.is_empty():
+        return False
+    edges = []
+    for value in values:
+        kind, _, text = value.partition(":")
+        if kind.strip() not in ("edge", "edge-pair"):
+            return False
+        for part in text.split("/"):
+            numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", part)]
+            if len(numbers) != 4:
+                return False
+            edges.append(db.DEdge(*numbers).to_itype(dbu))
+    if not edges:
+        return False
+    return all(not db.Edges(edge).inside(pin_edges).is_empty() for edge in edges)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -120,6 +144,7 @@ def main():
     parser.add_argument("--stock", nargs="+", required=True, help="--out folders of sign-off runs with a passed drc check")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--macro-pins", help="GDSLAYER x1 y1 x2 y2 (um) a line, from scripts/macro_pins.tcl")
     args = parser.parse_args()
 
     kit_deck = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/drc/asap7.lydrc"
@@ -139,6 +164,20 @@ def main():
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
+    pin_count = 0
+    pin_region = db.Region()
+    if args.macro_pins:
+        for number, line in enumerate(pathlib.Path(args.macro_pins).read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 5:
+                raise SystemExit(f"drc_undrawn: FAIL, {args.macro_pins}:{number}: unparsed line: {line}")
+            index = layout.layer(int(fields[0]), 0)
+            box = db.DBox(*[float(v) for v in fields[1:]]).to_itype(layout.dbu)
+            top.shapes(index).insert(box)
+            pin_region.insert(box)
+            pin_count += 1
+        if pin_count == 0:
+            raise SystemExit(f"drc_undrawn: FAIL, no pin shapes in {args.macro_pins}")
     boxes = {}
     for window in windows:
         row, column = divmod(window, columns)
@@ -175,6 +214,12 @@ def main():
     rules = [category.findtext("name") for category in database.iter("category") if category.findtext("name")]
     descriptions = {category.findtext("name"): category.findtext("description") or ""
                     for category in database.iter("category") if category.findtext("name") is not None}
+    # A marker whose every edge lies on the boundary of the macros' pin
+    # shapes is one between two shapes of a macro's LEF abstract (a pin
+    # 24 nm from the end of a supply stripe in the kit's fakeram LEF):
+    # the command, which draws the same pins, passes windows with them
+    pin_edges = pin_region.merged().edges()
+    abstract = collections.Counter()
     inside = collections.Counter()
     by_window = collections.defaultdict(collections.Counter)
     margin_only = 0
@@ -195,6 +240,9 @@ def main():
         if not hit:
             margin_only += 1
             continue
+        if abstract_only(values, pin_edges, layout.dbu):
+            abstract[rule] += 1
+            continue
         inside[rule] += 1
         for window in hit:
             by_window[window][rule] += 1
@@ -204,9 +252,12 @@ def main():
              f" {kit_deck}; do not edit",
              f"# windows: {len(windows)} ({' '.join(map(str, windows))}), each enlarged by {args.margin} um;"
              f" every section of the deck ({len(sections)}): {' '.join(s.replace(' ', '') for s in sections)}",
+             f"# macros drawn as their LEF pins: {pin_count} shapes from {args.macro_pins}" if args.macro_pins
+             else "# macros not drawn (no --macro-pins)",
              f"# {len(rules)} rules; stock rules from {len(args.stock)} sign-off drc runs: {' '.join(sorted(stock))}",
              f"markers in the windows {sum(inside.values())}; in the margins only {margin_only}"]
     lines += [f"rule {rule} {count} {'stock' if rule in stock else 'JUDGED'}" for rule, count in sorted(inside.items())]
+    lines += [f"rule {rule} {count} between macro pins only, not judged" for rule, count in sorted(abstract.items())]
     lines += [f"window {w} " + (" ".join(f"{r}:{c}" for r, c in sorted(by_window[w].items())) or "0")
               for w in windows]
     verdict = ("drc_undrawn: PASS, no marker in a rule outside the stock rules" if not judged else
