@@ -38,6 +38,7 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 16   5be4a2e     ffaf5d0      whole sign-off, PASS         +0.5; +0.5; +7.1       0; 0; 0   +9.9; +6.8   0         0; 0 rules  53,240        signoff_16.rst
 17a  f2093a7     22c7f7d      route stopped, 83 markers    -0.3; n/a; n/a         n/a       n/a          0         n/a         54,855        release_1.1.rst
 17   f2093a7     e31e5fd      sign-off PASS, seeds FAIL    -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         s2+s3 FAIL  54,855        release_1.1.rst
+18   f2093a7     3f17bbc      whole sign-off, PASS         -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         0; 0 rules  54,855        release_1.1.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
@@ -50,6 +51,13 @@ routing with 83 markers that stubborn-tile iterations did not clear. Run
 synthesis at 8 threads; its sign-off run and release run passed, but drc
 seeds 2 and 3 fail at the copied stacks on the src1 banks' east edge
 (``release_1.1.rst``, section 6).
+Run 18 (release 1.1) puts those stacks at the strap's centre with the
+patches that pdngen draws between their pads; it was built from synthesis
+by ``make signoff`` on a clean clone of 3f17bbc, repeating run 17's
+placement and clock tree cell for cell. Its whole sign-off run passed at
+commit f61558e and its release run at 6c74995, and twelve drc runs (the
+default sample and eleven seeds) passed (``release_1.1.rst``, sections 1
+and 6).
 Run 11 used run 10's routed database and a scratch copy of ``flow/eco.tcl``
 with a 5 ps hold margin. Run 12 tried the new clock tree with a 15 ps hold
 margin at the tree and global route and was stopped after routing, since

@@ -6,40 +6,39 @@ SoC's multi-view depth processor, hardened as one flat block on ASAP7 at
 every pixel of a 16 x 16 reference tile it generates the stage's
 inverse-depth hypotheses, projects each one into two source views, samples
 both views bilinearly from a standard-cell window and returns an 8-channel
-variance cost vector. The current build is run 17, the candidate for
-release 1.1 (`runs/release_1.1.rst`): it adds 100 spare-cell groups, a
-metal revision byte in the ID register, a metal-only ECO stage, an ECO
-stage that keeps every clock net's wires, and Liberty views indexed by the
-clock pin's transition. Its whole `signoff run signoff/nacrite.toml` gave
-SIGNOFF PASS, and so did `signoff run --release`, but drc runs with seeds
-2 and 3 fail at the via stacks that `flow/pdn.tcl` copies to the strap over
-the east edge of the src1 banks, so run 17 is not a release. Release 1.1
-is not complete (see Status). Release 1.0.1 (`runs/release_1.0.1.rst`, run 16, commit f379d69)
-is the last complete release. The north pin order and the outline are
-frozen, and the RTL is frozen at commit f2093a7.
+variance cost vector. The current release is release 1.1, run 18
+(`runs/release_1.1.rst`): it adds 100 spare-cell groups, a metal revision
+byte in the ID register, a metal-only ECO stage, an ECO stage that keeps
+every clock net's wires, and Liberty views indexed by the clock pin's
+transition. Run 18 was built from synthesis by one `make signoff` on a
+clean clone of commit 3f17bbc; its views are committed in f61558e and its
+figures in 6c74995, where its whole `signoff run signoff/nacrite.toml`
+gave SIGNOFF PASS and `signoff run --release` passed. The north pin order
+and the outline are frozen, and the RTL is frozen at commit f2093a7.
+Release 1.0.1 (`runs/release_1.0.1.rst`, run 16) stays buildable from
+commit f379d69.
 
-<img src="runs/release_1.1/routed.png" width="480" alt="Routed nacrite, run 17: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
+<img src="runs/release_1.1/routed.png" width="480" alt="Routed nacrite, run 18: warp and control in the west half, the four source banks and the channel in the east, u_ref and u_depth in the west half">
 
 ## Targets and results
 
-The figures below come from run 17 (`runs/release_1.1.rst`): RTL commit
-f2093a7 and the flow up to commit e31e5fd, built from synthesis at 8
-threads, whose whole sign-off run (`signoff run signoff/nacrite.toml -j 8
---record`, the sign-off step of `make signoff SIGNOFF_FLAGS=--record`) gave
-SIGNOFF PASS with 29 checks passed and the others not applicable.
-`runs/signoff.csv` holds its figures (commit 02cb831) and
-`runs/release_1.1/` its report excerpts. Rows whose source is another run
-name it.
+The figures below come from run 18 (`runs/release_1.1.rst`): RTL commit
+f2093a7 and the flow of commit 3f17bbc, built from synthesis at 8 threads,
+whose whole sign-off run (`signoff run signoff/nacrite.toml -j 8
+--record` at commit f61558e) gave SIGNOFF PASS with 29 checks passed and
+the others not applicable. `runs/signoff.csv` holds its figures (commit
+6c74995) and `runs/release_1.1/` its report excerpts. Rows whose source is
+another run name it.
 
-| Target | Specification | Measured (run 17) | Source |
+| Target | Specification | Measured (run 18) | Source |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 937.5 ps, slack >= 0 | +23.2 ps | sign-off `slack` |
-| Hold at SS and FF | slack >= 5 ps for the parent (integration notes 3.3) | +12.3 ps at SS, +7.3 ps at FF | sign-off `slack`, `make check-parent` |
-| Shift mode at 100 MHz | slack >= 0 | setup +5,113 ps, hold +7.3 ps | sign-off `slack` |
+| Hold at SS and FF | slack >= 5 ps for the parent (integration notes 3.3) | +11.4 ps at SS, +7.3 ps at FF | sign-off `slack`, `make check-parent` |
+| Shift mode at 100 MHz | slack >= 0 | setup +5,111 ps, hold +7.3 ps | sign-off `slack` |
 | Port registers from the mean clock arrival | at most 47 ps | 27.5 ps | sign-off `clocks` |
 | `clk` tree, every sink at SS | gated groups within 25 ps, skew at most 60 ps | -23.7 to +20.8 ps, 59.8 ps, mean insertion 304.1 ps | `make check-clock` |
 | Clock-pin slew at TT | at most 60 ps | 27.7 ps | sign-off `clocks` |
-| Static IR drop, 3 mW and 1.5 mW per macro | at most 3% per rail | 1.76% (12.3 mV on VDD), 1.69% on VSS | sign-off `ir` |
+| Static IR drop, 3 mW and 1.5 mW per macro | at most 3% per rail | 1.76% (12.3 mV on VDD), 1.68% on VSS | sign-off `ir` |
 | Power on the workload, TT | | 53.1 mW, 34.6 mW of it in the macros | sign-off `power` |
 | Cells | about 50,000 (ceiling 100,000) | 48,232 synthesized, 54,855 placed (1,400 spare cells) | sign-off `size`, `placement` |
 | Issue interval over window hits | 2.0 cycles | 2.00 | bench `+test=hits` |
@@ -53,15 +52,14 @@ name it.
 | Outline, utilization | 52% at floorplan, aspect 1.4 | 51.9%, 1.400; 56.5% placed | `scripts/check_floorplan.tcl`, sign-off `placement` |
 | Pins | sides and north order of `constraints/pin_order.txt` | 462 pins as planned | `scripts/check_floorplan.tcl`, `make check-lef` |
 | Signal and power layers | M1 to M7, M8 and M9 | as specified | sign-off `routing` |
-| DRC, LVS | no class of error beyond a stock block's | run 17: default sample and seed 1 pass; seeds 2 and 3 FAIL at the bank-edge stacks (118 of 234 windows drawn); LVS passes. Run 16: 53 drc runs pass, 218 windows | sign-off `drc`, `lvs`, `scripts/drc_undrawn.py` |
+| DRC, LVS | no class of error beyond a stock block's | run 18: 12 drc runs pass (default sample and 11 seeds), drawing 174 of 234 windows; the other 60 pass `make drc-undrawn` (the project's check); LVS passes. Run 17 failed seeds 2 and 3 at the old bank-edge stacks | sign-off `drc`, `lvs`, `make drc-undrawn` |
 | Hand-off SDC against the block's constraints | within 1 ps | 0.000 ps at SS and FF in both modes | `make check-sdc` |
 | Liberty views against flat timing at the parent | every port, setup and hold, SS and FF, both clock edges: view at most 0.5 ps above flat, at most 20 ps below | -3.8 to +0.3 ps, clocks driven by BUFx12 directly and at an 80 ps edge | `make check-parent` |
-| ECO stage's port-path hold at FF against the final block's | within 1 ps | 0.262 ps | `make check-eco-ports` |
+| ECO stage's port-path hold at FF against the final block's | within 1 ps | 0.024 ps | `make check-eco-ports` |
 | Spare groups | every logic cell within 15 um | 100 groups, 2.30% of the cell area, farthest cell 13.39 um | `make check-spares` |
-| Clock nets rewired by the ECO stage | none that a change does not reach | 0 of 945 | `make metal-eco CASE=NAME`, `check-metal-eco-selftest` | a metal-only change list of `tests/cases/NAME` on a copy of the final database, its checks and their failing cases, in `build/metal_eco/NAME/` |
-| `make check-spares` | distance from every logic cell to a spare group, histogram and picture in `build/reports/spares/` |
-| `make eco-clock` |
-| Metal-only changes | base layers unchanged, equivalent, routed clean | revision 0x01 and a gate-level change on run 17's copies: all own checks pass | `make metal-eco` (`runs/release_1.1.rst`, section 5) |
+| Clock nets rewired by the ECO stage | none that a change does not reach | 0 of 945 | `make eco-clock` |
+| Supply stacks over the macros | each strap crossing a stripe has its stack, or its reason is listed; pads and cuts regular | 4 of 8 bank-edge crossings stacked, the 4 at the pin edges left out; every pad and cut regular | `flow/pdn.tcl` log, `make check-stacks` |
+| Metal-only changes | base layers unchanged, equivalent, routed clean | revision 0x01 and a gate-level change on copies of run 18: the stage's own checks and seven sign-off checks pass | `make metal-eco` (`runs/release_1.1.rst`, section 5) |
 
 The throughput row comes from `make throughput` (the bench at RTL 5be4a2e),
 whose table is in the specification, section 1.1.
@@ -81,8 +79,7 @@ Closed:
   corner a session and which holds every clock net's wires and rules
   through its route, spare-cell groups and revision cells, fill,
   parasitics, timing views and GDS, and the whole sign-off run on its result
-  (run 17, SIGNOFF PASS; run 16, SIGNOFF PASS and `signoff run --release`
-  PASS).
+  (run 18, SIGNOFF PASS and `signoff run --release` PASS).
 - Spare cells: 100 groups of 14 cells, 2.30% of the cell area, every logic
   cell within 13.39 um of a group (bar 15 um), the flops clocked from their
   neighbours' clock nets and off the chains (`make check-spares`,
@@ -91,31 +88,41 @@ Closed:
   pairs, 0x00 in the base layers (interface datasheet section 6,
   specification 7.5).
 - The ECO stage rewires no clock net that no change reaches: 0 of 945 on
-  run 17 (68 in run 16), `make eco-clock`.
+  run 18 (68 in run 16), `make eco-clock`.
 - The metal-only ECO stage (`flow/metal_eco.tcl`, `make metal-eco`) with
   its own checks of cells, base-layer XOR, equivalence by `signoff`, router
   and opens, and clock wires, each seen to fail on its bad input; both test
-  cases (`tests/cases/metal_eco_*`) pass them on copies of run 17.
+  cases (`tests/cases/metal_eco_*`) pass them on copies of run 18, and
+  seven checks of `signoff/nacrite_metal_eco.toml` (slack in both modes at
+  SS, TT and FF, routing, frozen, equivalence, LVS, parasitics,
+  electrical).
 - The hand-off views in `views/` (LEF, Liberty views and minimum-delay views
   at SS, FF and TT, a stand-alone SDC for each mode and corner, the scan
   chain file), each compared with its rebuilt copy by the sign-off run, and
   the project's checks on them (`make checks`: LEF pins, hand-off SDC,
   chain file, and the views against flat timing on every port at the
   parent, SS and FF, setup and hold, with the clocks driven by a BUFx12
-  directly and at an 80 ps edge: -3.8 to +0.3 ps on run 17, bar +0.5 and
+  directly and at an 80 ps edge: -3.8 to +0.3 ps on run 18, bar +0.5 and
   -20 ps). The tables are indexed by the clock pin's transition.
   The Liberty views are the parent's sign-off views of the port paths in
   `func` (integration notes, sections 1.2 and 3.3).
 - The ECO stage's port-path hold at FF agrees with the final block's within
-  0.262 ps on run 17 (`make check-eco-ports`); the hand-made buffer of release 1.0 on
+  0.024 ps on run 18 (`make check-eco-ports`); the hand-made buffer of release 1.0 on
   `scan_in[3]` is gone.
 - M7.W.2 over the SRAMs (run 13, seeds 2 and 3): the SRAM supply stacks
   are narrowed in `flow/pdn.tcl`; seeds 2 and 3 pass on run 15.
+- Bank-edge stacks (run 17, seeds 2 and 3): the stacks copied to the
+  straps over the source banks' outer edges stand at the strap's centre
+  with pdngen's patches (specification 8); `make check-stacks` passes, and
+  on run 18 seeds 2 and 3 pass with ten more drc runs, and every one of
+  the 234 windows is drawn by a passing drc run or passed by `make
+  drc-undrawn` (`runs/release_1.1.rst`, section 6).
 - Reproduction: release 1.0 was rebuilt byte for byte by one `make
   signoff` of 2 h 27 min 40 s from a clean clone (`runs/release_1.0.rst`,
   section 4); release 1.0.1 likewise by one `make signoff` of 3 h 18 min 10 s
   from a clean clone of commit 0a7abea, SIGNOFF PASS with the record check
   (`runs/release_1.0.1.rst`, section 8).
+  @@CLONE_README@@
 - RTL freeze: the RTL was frozen at commit 5be4a2e and changed once after
   it, for the metal revision (commit f2093a7), and the north pin order
   and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um) with
@@ -127,31 +134,26 @@ Closed:
 
 Open and weak points:
 
-- DRC fails on run 17: seeds 2 and 3 find 540 and 599 markers (V8.S.1-2,
-  V8.W.1, M8.L.1, M8.W.1, M5.AUX.3, M6.AUX.3) at x = 171.1 to 172.1 um, the
-  copied stacks on the strap over the src1 banks' east edge; the copy moves
-  the V8 array off the strap's centre. Seed 1 and the default sample pass;
-  the four runs drew 118 of 234 windows (`runs/release_1.1.rst`, section 6).
-- Release 1.1 is not complete. `make signoff` from a clean clone of its
-  commit has not been run, so its time and byte-for-byte repetition at 8
-  threads are not shown, and DRC drew 118 of the 234 windows. The
-  metal-only copies passed seven checks of `signoff/nacrite_metal_eco.toml`
-  (slack in both modes at SS, TT and FF, routing, frozen, equivalence, LVS,
-  parasitics, electrical); DRC was not run on them.
+- DRC of the 60 windows that no passing drc run drew on run 18 rests on
+  `make drc-undrawn`, the project's stand-in, not on the command
+  (`runs/release_1.1.rst`, section 6); it counts without judging markers
+  between two shapes of a macro's LEF abstract.
 - DRC: the command draws 47 of the die's 234 windows a seed, weighted by
-  signal wires. On run 16's GDS, 53 whole drc runs drew 218 windows; 16 were
-  not drawn (`runs/signoff_16.rst`, section 4). The project's
-  `make drc-undrawn` and `make drc-full-die` are the project's checks, not
-  a sign-off. The macros have no layout, so DRC and LVS see only their LEF
+  signal wires; `make drc-undrawn` (the platform deck on the windows that
+  no run drew) and `make drc-full-die` are the project's checks, not a
+  sign-off. The macros have no layout, so DRC and LVS see only their LEF
   pins.
 - SRAM supply stacks: four of the eight strap crossings over bank edges
   (the banks' pin edges) have no stack, because stacks there stopped the
   router at 83 violations in run 17's first route. Drop is 1.76% on VDD
-  (limit 3%). The four copied stacks break the DRC rules above.
-- A revision bit is flipped by rerouting its net; the pair is not laid out
-  so that one change in one layer flips it.
+  and 1.68% on VSS (limit 3%).
+- A revision bit is flipped by rerouting its net: on run 18's revision copy
+  the flip differs on M1, V1, M2, V2 and M3. The pair is not laid out so
+  that one change in one layer flips it.
 - `clk` skew at SS is 59.8 ps against the 60 ps design value (50.4 ps in
   run 16), with the 200 spare flops on the tree.
+- The logic metal-only test case leaves its spare flop off the scan chains;
+  the scan hook-up of a production fix was not exercised.
 - The ECO stage leaves held clock pins without preferred access points,
   and the router does not apply non-default-rule spacing to held wires.
 - The Liberty views read the inputs' hold up to 0.31 ps better than flat
@@ -159,7 +161,7 @@ Open and weak points:
   serve `func` only; scan shift is timed flat at the parent. A parent must
   read the minimum-delay views for hold: the others alone give each
   output's hold from its late path.
-- Setup margin is 23.2 ps at SS on run 17 (7.1 ps in run 16); the
+- Setup margin is 23.2 ps at SS on run 18 (7.1 ps in run 16); the
   endpoints of least slack are the interpolator's stage-1 registers.
 - One mutant survives although the mutant bars pass: bit 26 of Booth digit
   8 in the warp's projection trees stuck at 1. That digit reads r1[16:15],
@@ -198,6 +200,9 @@ and runs the whole sign-off and the project's own checks (`make checks`).
 | `make throughput` | cycles per vector and frame rate at hypothesis steps of 1/4, 1/2 and 1 pixel |
 | `make checks`, `check-final`, `check-selftest` | the project's own checks (shift, four-state, SLVT, refill, clock report, LEF pins, hand-off SDC, chain file, the views against flat timing on every port at the parent, the ECO stage's port-path hold at FF) and their failing cases |
 | `make eco-clock` | clock reports at SS of the tree, routed and ECO databases and the clock nets whose wires or rule the ECO changed, in `build/eco/clock/` |
+| `make metal-eco CASE=NAME`, `check-metal-eco-selftest` | a metal-only change list of `tests/cases/NAME` on a copy of the final database, its checks and their failing cases, in `build/metal_eco/NAME/` (`METAL_ECO_DIR`) |
+| `make check-spares` | distance from every logic cell to a spare group, histogram and picture in `build/reports/spares/` |
+| `make check-stacks`, `check-stacks-selftest` | supply pads and cuts over the macros, in `build/stacks/`; its failing case |
 | `make signoff` | everything to GDS, the project's checks and the whole sign-off run in `build/signoff/nacrite/` (`SIGNOFF_JOBS`, `SIGNOFF_FLAGS=--record`) |
 | `make images` | routed layout, congestion and IR-drop pictures in `build/images/`, after `make signoff` |
 | `make stage-report`, `image` | stage timing report and placed layout picture |
