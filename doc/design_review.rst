@@ -112,8 +112,10 @@ M7     medium    The group table reads as area per cell, which puts the    The t
 M8     medium    The 15 um reach is shown to lattice points, while a fix   The stage measures every logic cell against the legalised    ``flow/spares.tcl``; ``make
                  uses legalised cells that moved                           groups and stops above 15 um; the final database is          check-spares``
                                                                            measured again
-M9     medium    A stack copied to a strap that overhangs a bank edge      The overlaps are 0.95 to 1.07 um and the four-cut stack      sign-off ``grid``, ``ir`` and
-                 lands past the end of the M4 stripe                       about 0.45 um, centred on the overlap                        ``drc`` on release 1.1
+M9     medium    A stack copied to a strap that overhangs a bank edge      Only the stack rows at the stripes are copied, with the      ``make check-stacks``; drc
+                 lands past the end of the M4 stripe                       patches pdngen draws, at the strap's centre or moved in      seeds 2, 3 and ten more,
+                                                                           until cuts and pads lie on the stripe (run 17's copies at    ``grid`` and ``ir`` on
+                                                                           the overlap's middle broke V8 and M8 rules)                  release 1.1
 M10    medium    Spare cells and their clock load add area and power that  Bounded at 1.5 to 3% of the cell area and about 3% of the    area and power of release 1.1
                  serve no function of the base layers                      clock sinks, for metal-only fixes
 M11    low       With every revision bit on a tie, timing sees a constant  The revision ECO copy times that path with bit 0 on its      scratch ECO (a), timing at SS

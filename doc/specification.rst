@@ -420,7 +420,9 @@ sees kit cells as black boxes and keeps both, and no constant reaches the
 read mux. ``flow/spares.tcl`` places each pair beside the read-mux gate that
 its bit drives and fixes it. A revision is set by moving that gate's input
 wire from one tie output to the other, which touches only the bit's own net
-in the metal and via layers.
+in the metal and via layers. The router chooses those layers: on release
+1.1's revision test case the flip changed M1, V1, M2, V2 and M3. The pair is
+not yet drawn so that one change in one layer flips the bit.
 
 7.6 Metal-only Changes
 ----------------------
