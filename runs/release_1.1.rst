@@ -28,8 +28,11 @@ Release 1.0.1 stays buildable from commit f379d69.
   frozen, antenna, levels, faults``, the record check 18 of 18
   (``release_1.1/release_report.txt``).
 - DRC beyond the default sample: section 6.
-- ``make checks`` (run by the clean clone's ``make signoff``) and ``make
-  check-selftest``: section 8 and ``release_1.1/checks.txt``.
+- ``make checks`` (run by the clean clones' ``make signoff``) and ``make
+  check-selftest``: passed (section 8, ``release_1.1/checks.txt``).
+- ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of the release
+  commit 6c74995: SIGNOFF PASS in 2 h 25 min 0 s, the databases byte for
+  byte run 18's (section 8).
 - Both metal-only copies pass the stage's own checks and seven checks of
   ``signoff/nacrite_metal_eco.toml`` (section 5).
 - ``signoff/pending``: empty.
@@ -252,7 +255,41 @@ that are not committed (GDS, netlist, DEF, SPEF) in
 8 Reproduction and Checks
 =========================
 
-@@CLONE@@
+Run 18 itself is the first reproduction: one ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 3f17bbc, with
+``BACKEND_THREADS`` = 8, took 2 h 28 min 29 s from synthesis to the end of
+the whole sign-off run (8,909 s; the last 35 minutes shared the machine's
+15 cores with three drc seed runs at ``-j 2``). Its placement and clock
+tree equal run 17's cell for cell (same instance names, masters, places and
+orientations after scan), and its Liberty views equal run 17's to a few fs.
+That run ended SIGNOFF FAIL on one check, ``rebuilt``: the hand-off SDCs
+committed then were run 17's, and run 18's take another reference
+register for the port delays, the register whose clock arrives nearest
+the mean (integration notes, section 1.2). With run 18's views
+committed (f61558e), the whole sign-off run on the same build passed
+(section 1).
+
+The release commit was then rebuilt the same way: one ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 6c74995, with
+``BACKEND_THREADS`` = 8, took 2 h 25 min 0 s (8,700 s, 02:04 to 04:29 UTC)
+and ended ``SIGNOFF PASS nacrite: 28 passed; not applicable: lock,
+frozen, antenna, levels, faults, record`` (``lock`` is not applicable in a
+clone outside the project's folder tree; it passed in the whole run of
+section 1). The machine was shared for most of that time with the release
+run, eleven drc seed runs at ``-j 2``, both metal-only copies, ``make
+check-selftest``, ``make drc-undrawn`` and ``make ci``, so the time is an
+upper bound for a machine of its own. Its database, netlist, DEF, Liberty
+views and hand-off SDCs are byte for byte run 18's; its SPEF files differ
+only in their ``*DATE`` line, and its GDS only in the dated records, as
+``scripts/gds_nodate.py`` shows (``release_1.1/clean_clone.txt``).
+
+``make ci`` (``.ci/run`` with an empty environment and home) passed on a
+clean clone of commit 303be74 in 10 min 14 s; later commits change only
+records and documents.
+
+``make checks`` ran in both clean clones' ``make signoff`` and passed; ``make
+check-selftest`` ran on run 18 at commit 29f96f9 and passed, each check
+rejecting its bad input (``release_1.1/checks.txt``).
 
 9 Open at Release 1.1
 =====================

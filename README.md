@@ -122,7 +122,10 @@ Closed:
   section 4); release 1.0.1 likewise by one `make signoff` of 3 h 18 min 10 s
   from a clean clone of commit 0a7abea, SIGNOFF PASS with the record check
   (`runs/release_1.0.1.rst`, section 8).
-  @@CLONE_README@@
+  Release 1.1 was rebuilt by one `make signoff SIGNOFF_FLAGS=--record` of
+  2 h 25 min 0 s (on a shared machine) from a clean clone of commit
+  6c74995, SIGNOFF PASS, its database, netlist, DEF and views byte for byte
+  run 18's (`runs/release_1.1.rst`, section 8).
 - RTL freeze: the RTL was frozen at commit 5be4a2e and changed once after
   it, for the metal revision (commit f2093a7), and the north pin order
   and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um) with
@@ -154,10 +157,12 @@ Open and weak points:
   run 16), with the 200 spare flops on the tree.
 - The logic metal-only test case leaves its spare flop off the scan chains;
   the scan hook-up of a production fix was not exercised.
+- The metal-only copies were judged by DRC only in a sample that draws the
+  window of their change (`runs/release_1.1.rst`, section 5).
 - The ECO stage leaves held clock pins without preferred access points,
   and the router does not apply non-default-rule spacing to held wires.
-- The Liberty views read the inputs' hold up to 0.31 ps better than flat
-  timing (within the 0.5 ps bar), from their lumped input capacitance. They
+- The Liberty views read the inputs' hold up to 0.27 ps better than flat
+  timing on run 18 (within the 0.5 ps bar), from their lumped input capacitance. They
   serve `func` only; scan shift is timed flat at the parent. A parent must
   read the minimum-delay views for hold: the others alone give each
   output's hold from its late path.
