@@ -119,8 +119,7 @@ histogram on its right (one bar a micron, ticks every 5 um).
 
 The table below compares run 16 (release 1.0.1) with run 18. Timing is the
 sign-off's, with extracted parasitics. Run 18 repeats run 17's placement
-and tree; its route differs only round the changed stacks, and its slack
-is within 0.01 ps of run 17's.
+after scan, and its clock reports and slack (within 0.01 ps) are run 17's.
 
 ==================================  ==========================  ==========================
 Figure                              Run 16                      Run 18
@@ -259,9 +258,10 @@ Run 18 itself is the first reproduction: one ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of commit 3f17bbc, with
 ``BACKEND_THREADS`` = 8, took 2 h 28 min 29 s from synthesis to the end of
 the whole sign-off run (8,909 s; the last 35 minutes shared the machine's
-15 cores with three drc seed runs at ``-j 2``). Its placement and clock
-tree equal run 17's cell for cell (same instance names, masters, places and
-orientations after scan), and its Liberty views equal run 17's to a few fs.
+15 cores with three drc seed runs at ``-j 2``). Its placement equals run 17's cell for cell after scan (same instance names,
+masters, places and orientations, compared by a script run once and not
+kept), its clock reports equal run 17's, and its Liberty views differ from
+run 17's by a few fs.
 That run ended SIGNOFF FAIL on one check, ``rebuilt``: the hand-off SDCs
 committed then were run 17's, and run 18's take another reference
 register for the port delays, the register whose clock arrives nearest

@@ -54,7 +54,7 @@ seeds 2 and 3 fail at the copied stacks on the src1 banks' east edge
 Run 18 (release 1.1) puts those stacks at the strap's centre with the
 patches that pdngen draws between their pads; it was built from synthesis
 by ``make signoff`` on a clean clone of 3f17bbc, repeating run 17's
-placement and clock tree cell for cell. Its whole sign-off run passed at
+placement after scan cell for cell. Its whole sign-off run passed at
 commit f61558e and its release run at 6c74995, and twelve drc runs (the
 default sample and eleven seeds) passed (``release_1.1.rst``, sections 1
 and 6).
