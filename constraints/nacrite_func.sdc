@@ -23,7 +23,8 @@ set_clock_uncertainty -hold  8  [get_clocks hclk]
 
 # Functional operation holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
-# Functional operation keeps both reset synchronizers in the path
+# Functional operation keeps the core reset synchronizer u_reset_sync in the
+# rst_n path; hresetn has no synchronizer, and test_mode does not reach it
 set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------

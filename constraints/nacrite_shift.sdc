@@ -21,7 +21,8 @@ set_clock_uncertainty -hold  8  [get_clocks {clk hclk}]
 
 # Shift holds every scan flop on its scan input
 set_case_analysis 1 [get_ports scan_en]
-# Tester drives both resets past their synchronizers
+# Tester drives rst_n past the core reset synchronizer u_reset_sync; hresetn
+# has no synchronizer, and test_mode does not reach it
 set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------

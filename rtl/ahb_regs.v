@@ -71,9 +71,13 @@ module ahb_regs (
     reg        phase_write;
     reg [6:0]  phase_word;
 
+    // A data phase that ends at an edge sampling hresetn low is abandoned:
+    // neither a held register nor the commit request takes its data.
+    wire write_done = phase_write & ahb_ready & hresetn;
+
     // A COMMIT in its data phase counts as pending already, so a held
     // register write pipelined right behind it is refused.
-    assign commit_write = phase_write && ahb_ready && (phase_word == WORD_CTRL) && ahb_wdata[0];
+    assign commit_write = write_done && (phase_word == WORD_CTRL) && ahb_wdata[0];
 
     wire pending_now = commit_pending | commit_write;
 
@@ -116,7 +120,6 @@ module ahb_regs (
     // Held registers
     // ------------------------------------------------------------------
 
-    wire write_done = phase_write & ahb_ready;
     wire write_term = write_done & (phase_word[6:5] == 2'b10);
 
     integer t;
