@@ -20,7 +20,9 @@ and registers, and is the reference for the model and the testbench.
 =======
 
 All stream ports are synchronous to ``clk``. AHB-Lite ports are synchronous
-to ``hclk``. The table below lists every port of ``nacrite``.
+to ``hclk``. The two clocks are asynchronous to each other, and the block is
+specified at the periods in the table only. The table below lists every port
+of ``nacrite``.
 
 =================  =====  =====  ======  ==============================================
 Port               Dir    Width  Clock   Function
@@ -110,7 +112,8 @@ is in bits [8j+7:8j].
 2.2 Hypotheses
 --------------
 
-Inverse depths are unsigned 16-bit integers. The stage selects the number of
+Inverse depths and the steps D1_STEP, D2_STEP and D3_STEP are unsigned
+16-bit integers. The stage selects the number of
 hypotheses K and the inverse depth of hypothesis k (0 <= k < K):
 
 =====  ==  =====================================================
@@ -302,8 +305,10 @@ registers. They have no reset and must be written before the first commit.
 STATUS.PENDING is 1 from a COMMIT write until the core's acknowledge has
 returned and the request has fallen, and 0 otherwise. STATUS.BUSY is 1 while
 the core holds an accepted task or a vector in flight, as last seen by the
-fabric side. STATUS.TASKS counts completed tasks modulo 256 and is cleared by
-``rst_n``. BUSY and TASKS lag the core by up to six ``hclk`` cycles.
+fabric side. STATUS.TASKS counts the tasks whose last cost vector has been
+transferred, modulo 256, and is cleared by ``rst_n``. A read returns BUSY and
+TASKS as the core had them at most six ``hclk`` cycles before the edge that
+samples its address phase.
 
 Every transfer completes with zero wait states or with the two-cycle ERROR
 response. A transfer gets ERROR when its address is unmapped, it is not a
@@ -343,8 +348,13 @@ edge and one cycle of margin for the asynchronous edge.
 ``hresetn`` is the synchronously released AMBA system reset and is used by
 the fabric side directly. It clears the AHB state machine and the commit
 request, but neither the held registers nor anything in the core domain. Its
-minimum length is two ``hclk`` cycles. The first transfer after ``hresetn``
-rises is accepted.
+minimum length is two ``hclk`` cycles. A transfer whose data phase ends at an
+edge that samples ``hresetn`` low is abandoned, so a write there changes
+nothing. During ``hresetn``, ``ahb_readyout`` is 1 from the first ``hclk``
+edge that samples it low. The first transfer after ``hresetn`` rises is
+accepted. If the core acknowledged a commit before the reset, PENDING can read
+1 for up to three ``hclk`` cycles after ``hresetn`` rises, and a held-register
+or CTRL write then gets ERROR.
 
 A reset of one domain alone leaves the other running. A fabric reset during a
 commit either lets the core finish the copy or abandons the commit before
@@ -364,7 +374,9 @@ the acknowledge, and the acknowledge falls when the core sees the request
 low. While the core sees a request that it has not yet acknowledged,
 ``task_tready`` is 0, so a task offered during a commit waits for it and runs
 with the new configuration. A task accepted before the COMMIT write runs to
-its end with the old configuration.
+its end with the old configuration. A task accepted within four ``clk`` cycles
+after the COMMIT write's data phase may run with either configuration, and a
+later one runs with the new.
 
 7.3 Where requests meet
 -----------------------
