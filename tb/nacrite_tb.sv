@@ -2097,6 +2097,95 @@ module nacrite_tb;
         reg_expect(A_ID, ID_VALUE, {label, ", next read"});
     endtask
 
+    // hresetn and the bus change this long after an hclk edge, inside the
+    // 375 ps input budget of hresetn
+    localparam real CUT_DELAY = 0.2;
+
+    // Write whose data phase ends at an edge that samples hresetn low.
+    // hresetn falls CUT_DELAY after the address-phase edge and stays low for
+    // the next two edges. From then on the manager drives IDLE, and after
+    // each edge HWDATA is fixed with the random_mask bits from $urandom.
+    // data is on HWDATA only before the reset.
+    task automatic write_cut_by_reset(logic [11:0] addr, logic [31:0] data,
+                                      logic [31:0] fixed, logic [31:0] random_mask,
+                                      output logic [31:0] edge_data);
+        // Address phase
+        @(negedge hclk);
+        ahb_sel   <= 1'b1;
+        ahb_trans <= T_NONSEQ;
+        ahb_write <= 1'b1;
+        ahb_size  <= 3'd2;
+        ahb_addr  <= addr;
+        ahb_wdata <= data;
+
+        // Manager in reset
+        @(posedge hclk);
+        #(CUT_DELAY);
+        hresetn         = 1'b0;
+        ahb_dp_ours     = 1'b0;
+        ahb_other_ready = 1'b1;
+        ahb_trans <= T_IDLE;
+        edge_data = fixed | ($urandom & random_mask);
+        ahb_wdata <= edge_data;
+
+        @(posedge hclk);
+        #(CUT_DELAY);
+        ahb_wdata <= fixed | ($urandom & random_mask);
+
+        // Release after the second low edge
+        @(posedge hclk);
+        #(CUT_DELAY);
+        hresetn = 1'b1;
+    endtask
+
+    // Every held register keeps its value through a cut write
+    task automatic held_writes_cut_by_reset(logic [31:0] random_mask, string label);
+        logic [11:0] addr;
+        logic [31:0] old_data;
+        logic [31:0] edge_data;
+
+        for (int i = 0; i < HELD_COUNT; i++) begin
+            addr     = held_address(i);
+            old_data = pattern(i, random_mask == 0 ? 5 : 6);
+            reg_write(addr, old_data);
+            reg_expect(addr, read_view(addr, old_data), {label, ", before the cut"});
+
+            write_cut_by_reset(addr, ~old_data, 32'h0, random_mask, edge_data);
+            reg_expect(addr, read_view(addr, old_data),
+                       $sformatf("%s, write of 0x%08h cut by hresetn with HWDATA 0x%08h",
+                                 label, ~old_data, edge_data));
+        end
+    endtask
+
+    // A COMMIT write cut the same way starts no commit. The held registers
+    // carry configuration 2 against the core's 0, so a copy would show in
+    // the costs of task 0. HWDATA keeps the COMMIT bit set through the reset.
+    task automatic commit_cut_by_reset(logic [31:0] random_mask, string label);
+        logic [31:0] edge_data;
+
+        write_config(2);
+        ready_low_first = -1.0;
+        write_cut_by_reset(A_CTRL, 32'h1, 32'h1, random_mask, edge_data);
+        label = $sformatf("%s, COMMIT cut by hresetn with HWDATA 0x%08h", label, edge_data);
+
+        // PENDING and the commit window
+        ahb_list.delete();
+        for (int i = 0; i < 16; i++)
+            ahb_list.push_back(xfer(1'b0, A_STATUS, 32'h0));
+        ahb_run();
+        for (int i = 0; i < 16; i++)
+            if (ahb_data[i][0] !== 1'b0) begin
+                fail($sformatf("%s: STATUS.PENDING reads 1 at edge %0d after hresetn rose", label, i + 2));
+                break;
+            end
+        if (ready_low_first >= 0.0)
+            fail($sformatf("%s: task_tready fell at %0.3f ns with the core idle", label, ready_low_first));
+
+        // Held registers and the core's copy
+        check_config(2, {label, ", held registers"});
+        run_checked(0, 0, label);
+    endtask
+
     task automatic test_fabric_reset();
         int          start_errors;
         int          seen;
@@ -2168,6 +2257,15 @@ module nacrite_tb;
             fabric_reset_in_commit(step, 1'b0);
         group_result("fabric reset in commit", start_errors,
                      $sformatf("steps %0d to %0d", FABRIC_STEP_FIRST, FABRIC_STEP_LAST));
+
+        // Writes cut by hresetn in their data phase
+        start_errors = errors;
+        held_writes_cut_by_reset(32'h0, "held register, HWDATA 0 in reset");
+        held_writes_cut_by_reset(32'hFFFF_FFFF, "held register, random HWDATA in reset");
+        commit_cut_by_reset(32'h0, "CTRL");
+        commit_cut_by_reset(32'hFFFF_FFFF, "CTRL");
+        group_result("write cut by hresetn", start_errors,
+                     $sformatf("%0d held registers twice, COMMIT twice", HELD_COUNT));
     endtask
 
     // ==================================================================
