@@ -116,8 +116,8 @@ The clock pins' capacitances are listed below, at SS, TT and FF.
 ========  ================================  ================================
 Pin       ``nacrite_CORNER.lib``            ``nacrite_CORNER_min.lib``
 ========  ================================  ================================
-``clk``   run 18: 11.16, 11.25, 11.39 fF    run 18: 2.18, 2.19, 2.21 fF
-``hclk``  run 18: 4.63, 4.72, 4.86 fF       run 18: 0.65, 0.65, 0.66 fF
+``clk``   run 19: 12.04, 12.13, 12.27 fF    run 19: 2.35, 2.36, 2.37 fF
+``hclk``  run 19: 5.49, 5.58, 5.72 fF       run 19: 0.97, 0.98, 1.00 fF
 ========  ================================  ================================
 
 Every arc carries the block's own on-chip variation (5% on cells and nets,
@@ -270,9 +270,9 @@ to the limit behind that buffer is listed beside them.
 Corner  ``clk``                     ``hclk``                    Wiring for the limit,
                                                                 ``clk``, ``hclk``
 ======  ==========================  ==========================  ===========================
-SS      run 18: 20.5 to 80 ps       run 18: 14.0 to 80 ps       run 18: 58.1, 64.6 fF
-TT      run 18: 14.2 to 80 ps       run 18: 9.8 to 80 ps        run 18: 93.5, 100.0 fF
-FF      run 18: 11.1 to 80 ps       run 18: 7.8 to 80 ps        run 18: 128.1, 134.6 fF
+SS      run 19: 21.4 to 80 ps       run 19: 14.8 to 80 ps       run 19: 57.2, 63.8 fF
+TT      run 19: 14.8 to 80 ps       run 19: 10.4 to 80 ps       run 19: 92.6, 99.1 fF
+FF      run 19: 11.6 to 80 ps       run 19: 8.2 to 80 ps        run 19: 127.2, 133.8 fF
 ======  ==========================  ==========================  ===========================
 
 3.2 Port Budgets
@@ -549,18 +549,18 @@ has been simulated, and no capture patterns exist.
 6.2 Chains
 ----------
 
-The chains of run 18 are listed below; runs 15 to 17 had the same. Each chain i runs from ``scan_in[i]``
+The chains of run 19 are listed below; runs 15 to 18 had the same. Each chain i runs from ``scan_in[i]``
 to ``scan_out[i]``, and no chain crosses between the clocks, so none has a
 lockup latch.
 
 ====================  ======  ==========================================  ================================
 Chains                Clock   Flops a chain                               ``scan_out`` against ``scan_in``
 ====================  ======  ==========================================  ================================
-0 and 7               clk     run 18: 445                                 inverted
-1 to 6 and 8 to 13    clk     run 18: 446                                 not inverted
-14                    hclk    run 18: 348                                 not inverted
-15                    hclk    run 18: 349                                 inverted
-All 16                both    run 18: 6,939, 6,242 on clk, 697 on hclk
+0 and 7               clk     run 19: 445                                 inverted
+1 to 6 and 8 to 13    clk     run 19: 446                                 not inverted
+14                    hclk    run 19: 348                                 not inverted
+15                    hclk    run 19: 349                                 inverted
+All 16                both    run 19: 6,939, 6,242 on clk, 697 on hclk
 ====================  ======  ==========================================  ================================
 
 7 Metal-only Fixes

@@ -235,10 +235,10 @@ PARENT_ENV        = LIB_DIR=$(BUILD)/lib PARENT_NETLIST=$(PARENT)/nacrite_parent
 # wiring between buffer and pin in fF (clk, then hclk), by edge and corner:
 # none on the direct edge, and on the limit edge what takes the pin to just
 # under the 80 ps that the integration notes allow. The wiring follows the
-# clock nets of run 16, so each limit edge's view run must read both pins
+# clock pins of run 19, so each limit edge's view run must read both pins
 # within 1 ps under 80 ps, or the check fails.
 PARENT_EDGES := direct limit
-PARENT_WIRES := direct_slow=0,0 direct_fast=0,0 limit_slow=57.4,63.9 limit_fast=127.2,133.7
+PARENT_WIRES := direct_slow=0,0 direct_fast=0,0 limit_slow=56.8,63.4 limit_fast=126.5,133.0
 PARENT_LIMIT := limit=80
 PARENT_SPEFS := $(foreach wire,$(PARENT_WIRES),$(PARENT)/nacrite_parent_$(firstword $(subst =, ,$(wire))).spef \
                     $(PARENT)/nacrite_parent_$(firstword $(subst =, ,$(wire)))_flat.spef)
