@@ -92,7 +92,10 @@ pin order (``constraints/pin_order.txt``, interface datasheet section 1.1)
 and the outline (core 169.722 x 121.230 um, die 174.042 x 125.550 um, held
 in ``flow/settings.tcl`` as ``core_size``) are frozen with it. After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The one such change is commit f2093a7,
-the metal revision byte of the ID register, from the review of the release
-1.1 plan (no metal-only fix was possible).
+test, named in its commit message. Two such changes were made: commit
+f2093a7, the metal revision byte of the ID register, from the review of the
+release 1.1 plan (no metal-only fix was possible), and commit 8650440, which
+abandons a data phase that ends at an edge sampling ``hresetn`` low, from a
+failing case (a held-register write cut by ``hresetn`` stored the bus data
+of the reset edge).
 
