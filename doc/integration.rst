@@ -12,8 +12,9 @@ clock trees and its power grid inside. It runs on the core clock ``clk``
 (937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
 each other. The function, ports and registers are given in the interface
 datasheet and the design in the block specification. Every figure measured on
-a layout names its run. Run 18 is the signed-off run of release 1.1
-(``runs/release_1.1.rst``); run 16 was that of release 1.0.1
+a layout names its run. Run 19 is the signed-off run of release 1.1.1
+(``runs/release_1.1.1.rst``), run 18 was that of release 1.1
+(``runs/release_1.1.rst``), run 16 that of release 1.0.1
 (``runs/signoff_16.rst``, ``runs/release_1.0.1.rst``) and run 15 that of
 release 1.0 (``runs/signoff_15.rst``, ``runs/release_1.0.rst``).
 
@@ -245,14 +246,14 @@ views count from the edge at the pin and are indexed by its transition.
 ======================================================  ==========================  ==========================
 Figure                                                  ``clk``                     ``hclk``
 ======================================================  ==========================  ==========================
-Mean clock arrival at the registers, SS                 run 18: 283.3 ps            run 18: 126.4 ps
-Mean clock arrival at the registers, TT                 run 18: 204.1 ps            run 18: 92.0 ps
-Mean clock arrival at the registers, FF                 run 18: 160.6 ps            run 18: 73.0 ps
-Largest distance of a port register from the mean, SS   run 18: 27.5 ps             run 18: 3.7 ps
+Mean clock arrival at the registers, SS                 run 19: 286.5 ps            run 19: 129.6 ps
+Mean clock arrival at the registers, TT                 run 19: 206.6 ps            run 19: 93.2 ps
+Mean clock arrival at the registers, FF                 run 19: 162.5 ps            run 19: 72.9 ps
+Largest distance of a port register from the mean, SS   run 19: 25.6 ps             run 19: 4.4 ps
 Limit of that distance, 5% of the period                47 ps                       125 ps
-Sign-off ``clock_skew_ns``                              run 18: 49.1 ps             not reported
-Insertion delay over every clock sink, TT and SS        run 18: 218.8, 304.1 ps     run 18: 99.1, 136.4 ps
-Skew over every clock sink, TT and SS                   run 18: 47.2, 59.8 ps       run 18: 7.9, 8.6 ps
+Sign-off ``clock_skew_ns``                              run 19: 41.8 ps             not reported
+Insertion delay over every clock sink, TT and SS        run 19: 221.4, 307.5 ps     run 19: 100.2, 139.5 ps
+Skew over every clock sink, TT and SS                   run 19: 47.2, 55.6 ps       run 19: 6.8, 9.0 ps
 ======================================================  ==========================  ==========================
 
 The figures over every clock sink come from ``scripts/clock_report.tcl`` on
@@ -336,37 +337,42 @@ as the view runs and the flat runs read it.
 Edge     Parent wiring, ``clk``,     Transition at ``clk``,          Transition at ``clk``,
          ``hclk``                    ``hclk``, SS, view (flat)       ``hclk``, FF, view (flat)
 =======  ==========================  ==============================  ==============================
-Direct   none                        run 18: 20.5, 14.8 ps           run 18: 11.1, 7.9 ps
-                                     (21.5, 14.7 ps)                 (9.0, 7.8 ps)
-Limit    57.4, 63.9 fF at SS;        run 18: 79.3, 79.3 ps           run 18: 79.5, 79.5 ps
-         127.2, 133.7 fF at FF       (81.1, 80.8 ps)                 (80.6, 80.5 ps)
+Direct   none                        run 19: 21.4, 15.4 ps           run 19: 11.6, 8.3 ps
+                                     (21.4, 15.4 ps)                 (8.7, 8.1 ps)
+Limit    56.8, 63.4 fF at SS;        run 19: 79.6, 79.6 ps           run 19: 79.6, 79.6 ps
+         126.5, 133.0 fF at FF       (81.4, 81.2 ps)                 (80.4, 80.6 ps)
 =======  ==========================  ==============================  ==============================
 
-In run 18 every port's view slack was within the figures below of the flat
+In run 19 every port's view slack was within the figures below of the flat
 one (view less flat; a positive figure is optimism; ``scripts/parent_groups.py``
 on the check's per-port files).
 
 ============  =====  ==================  ==================  ==================  ==================
 Port group    Check  SS, direct          SS, limit           FF, direct          FF, limit
 ============  =====  ==================  ==================  ==================  ==================
-Stream in     setup  -3.25 to -2.70 ps   -3.77 to -3.23 ps   -1.28 to -0.93 ps   -1.99 to -1.64 ps
-Stream in     hold   -2.75 to -2.15 ps   -0.55 to +0.04 ps   -1.86 to -1.47 ps   -0.25 to +0.13 ps
-Stream out    setup  -2.79 to -2.77 ps   -0.59 to -0.57 ps   -1.95 to -1.90 ps   -0.35 to -0.29 ps
-Stream out    hold   -2.66 to -2.64 ps   -3.19 to -3.17 ps   -0.85 to -0.83 ps   -1.56 to -1.54 ps
-AHB-Lite in   setup  -2.18 to -2.02 ps   -1.86 to -1.70 ps   -1.08 to -0.91 ps   -1.03 to -0.86 ps
-AHB-Lite in   hold   -0.37 to -0.13 ps   +0.03 to +0.27 ps   -0.37 to -0.20 ps   +0.01 to +0.18 ps
-AHB-Lite out  setup  -0.43 to -0.41 ps   -0.02 to -0.00 ps   -0.41 to -0.38 ps   -0.04 to -0.00 ps
-AHB-Lite out  hold   -1.89 to -1.89 ps   -1.58 to -1.57 ps   -0.85 to -0.83 ps   -0.80 to -0.78 ps
+Stream in     setup  -3.56 to -2.60 ps   -4.26 to -3.30 ps   -1.95 to -0.86 ps   -2.80 to -1.71 ps
+Stream in     hold   -3.30 to -2.56 ps   -0.84 to -0.10 ps   -2.14 to -1.21 ps   -0.35 to +0.58 ps
+Stream out    setup  -3.31 to -3.30 ps   -0.86 to -0.85 ps   -2.22 to -2.18 ps   -0.43 to -0.38 ps
+Stream out    hold   -2.59 to -2.57 ps   -3.30 to -3.27 ps   -0.78 to -0.77 ps   -1.63 to -1.63 ps
+AHB-Lite in   setup  -2.36 to -2.22 ps   -2.05 to -1.91 ps   -1.10 to -0.98 ps   -1.09 to -0.97 ps
+AHB-Lite in   hold   -0.45 to -0.25 ps   -0.01 to +0.20 ps   -0.45 to -0.28 ps   -0.03 to +0.14 ps
+AHB-Lite out  setup  -0.50 to -0.49 ps   -0.06 to -0.05 ps   -0.48 to -0.44 ps   -0.05 to -0.01 ps
+AHB-Lite out  hold   -2.07 to -2.07 ps   -1.76 to -1.76 ps   -0.91 to -0.87 ps   -0.90 to -0.86 ps
 ============  =====  ==================  ==================  ==================  ==================
 
-The views read the port paths up to 3.8 ps worse than flat timing, mostly
+The views read the port paths up to 4.3 ps worse than flat timing, mostly
 because each view gives the parent's buffer the end of the clock pin's
 capacitance that costs slack in its analysis (section 1.2). The gap is
 widest on ``clk``, whose net to the root buffer (10.4 fF behind 1.9 kohm)
-shields more of its capacitance. The inputs' hold reads up to 0.27 ps
+shields more of its capacitance. The inputs' hold reads up to 0.58 ps
 better with the views on the limit edge: the view puts each input's
 wiring on the parent's driver as one lumped capacitance, which the wire's
-resistance shields in part in flat timing. Flat timing stays the check that
+resistance shields in part in flat timing. On run 19 this puts
+``fill_tdest[0]`` and ``fill_tdest[1]`` 0.53 and 0.58 ps over the check's
+0.5 ps at FF on the limit edge, where their hold slack is 49.6 and 51.4 ps
+flat: the parent's launch register reaches the pin 1.4 ps later with the
+lumped capacitance than with the block's input net, so ``make
+check-parent`` fails on these two ports. Flat timing stays the check that
 measured the views, and a parent that times the block flat puts the block's
 port-node coupling on its own nets (section 1.2). Scan shift is timed flat
 (section 1.2). Release 1.0's views, written by ``write_timing_model`` alone,
@@ -381,17 +387,17 @@ and the difference that the same check measured are listed below.
 ============================================================  ==========================  ================================================
 Figure                                                        Value                       Measured by
 ============================================================  ==========================  ================================================
-Hold margin left inside the block, worst at SS and FF         run 18: 11.4, 7.3 ps        sign-off ``slack`` on the extracted layout
-Internal hold, flat less the block alone, SS and FF           run 18: +0.0, +0.0 ps       ``make check-parent``, either edge
+Hold margin left inside the block, worst at SS and FF         run 19: 9.7, 8.0 ps         sign-off ``slack`` on the extracted layout
+Internal hold, flat less the block alone, SS and FF           run 19: +0.0, +0.0 ps       ``make check-parent``, either edge
 ============================================================  ==========================  ================================================
 
 The margin follows the 5 ps floor that the block keeps beyond its 8 ps
 uncertainty. It was put in by the routed-database ECO on extracted
 parasitics with an 8 ps margin, in a session with the FF corner alone, so
 that the port paths are timed from the register that sign-off takes at FF;
-its port-path hold agreed with the final block's within 0.024 ps on run 18
-(``make check-eco-ports``). The worst hold inside the block at FF is 7.3 ps
-on run 18, on an internal path.
+its port-path hold agreed with the final block's within 0.524 ps on run 19
+(``make check-eco-ports``). The worst hold inside the block at FF is 8.0 ps
+on run 19, on an internal path.
 
 4 Power
 =======
@@ -458,11 +464,11 @@ below.
 ================================================  ==================================================
 Figure                                            Value
 ================================================  ==================================================
-Static drop of the block on ``VDD``               run 18: 1.76% (12.3 mV), worst at ``u_src0_even``
-Static drop of the block on ``VSS``               run 18: 1.68% (11.8 mV), worst at ``u_ref``
-Left to the parent on ``VDD``                     run 18: 1.24% (8.7 mV)
-Left to the parent on ``VSS``                     run 18: 1.32% (9.2 mV)
-Power on the sustained workload at TT             run 18: 53.1 mW, 34.6 mW of it in the macros
+Static drop of the block on ``VDD``               run 19: 1.77% (12.4 mV), worst at ``u_src0_even``
+Static drop of the block on ``VSS``               run 19: 1.68% (11.8 mV), worst at ``u_ref``
+Left to the parent on ``VDD``                     run 19: 1.23% (8.6 mV)
+Left to the parent on ``VSS``                     run 19: 1.32% (9.2 mV)
+Power on the sustained workload at TT             run 19: 53.1 mW, 34.6 mW of it in the macros
 Power that the grid is sized for                  60 mW (86 mA at 0.7 V)
 ================================================  ==================================================
 
