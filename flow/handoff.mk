@@ -125,7 +125,7 @@ drc-full-die: $(FINAL)/nacrite.gds
 # are those of the markers that the listed sign-off drc runs did not judge
 # (DRC_STOCK, their --out folders); the macros are drawn as their LEF pins,
 # as the command takes them
-DRC_WINDOWS ?= runs/release_1.1/drc_runs.txt
+DRC_WINDOWS ?= runs/release_1.1.1/drc_runs.txt
 DRC_STOCK   ?= $(BUILD)/signoff/nacrite
 drc-undrawn: $(FINAL)/nacrite.gds $(FINAL)/nacrite.odb scripts/macro_pins.tcl
 	mkdir -p $(BUILD)/drc_undrawn

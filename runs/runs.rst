@@ -39,6 +39,7 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 17a  f2093a7     22c7f7d      route stopped, 83 markers    -0.3; n/a; n/a         n/a       n/a          0         n/a         54,855        release_1.1.rst
 17   f2093a7     e31e5fd      sign-off PASS, seeds FAIL    -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         s2+s3 FAIL  54,855        release_1.1.rst
 18   f2093a7     3f17bbc      whole sign-off, PASS         -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         0; 0 rules  54,855        release_1.1.rst
+19   8650440     3f17bbc      whole sign-off, PASS         +4.0; +0.4; +9.2       0; 0; 0   +10.0; +8.0  0         0; 0 rules  54,711        release_1.1.1.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
@@ -58,6 +59,14 @@ placement after scan cell for cell. Its whole sign-off run passed at
 commit f61558e and its release run at 6c74995, and twelve drc runs (the
 default sample and eleven seeds) passed (``release_1.1.rst``, sections 1
 and 6).
+Run 19 (release 1.1.1) is release 1.1's flow on the RTL of commit 8650440,
+which abandons a data phase that ends at an edge sampling ``hresetn`` low.
+It was built from synthesis by ``make signoff`` on a clean clone of
+8650440, which stopped at ``check-parent`` because that clone's committed
+views were run 18's. With run 19's views committed, its whole sign-off run
+passed at commit 31be682 and its release run at 3f552bf; ``check-parent``
+still fails on two ports by up to 0.08 ps (``release_1.1.1.rst``, sections 1
+and 4).
 Run 11 used run 10's routed database and a scratch copy of ``flow/eco.tcl``
 with a 5 ps hold margin. Run 12 tried the new clock tree with a 15 ps hold
 margin at the tree and global route and was stopped after routing, since
