@@ -120,14 +120,23 @@ Port               View            Flat            View - flat
 ``fill_tdest[1]``  51.965 ps       51.384 ps       +0.581 ps
 =================  ==============  ==============  ============
 
-The path was reported in both timings: the parent's launch register
-(``DFFHQNx1``) reaches ``fill_tdest[0]`` at 220.997 ps with the view's lumped
-input capacitance and at 219.610 ps with the block's input net in flat
-timing, whose resistance shields part of the capacitance. The 1.4 ps of
-later launch in the view is partly offset by the view's clock driver,
+The path was reported in both timings
+(``release_1.1.1/parent_fill_tdest.txt``). The output of the parent's
+launch register (``DFFHQNx1``) switches at 220.997 ps with the view's
+lumped input capacitance and at 219.610 ps with the block's input net in
+flat timing, whose resistance shields part of the capacitance. The 1.4 ps
+of later launch in the view is partly offset by the view's clock driver,
 0.4 ps later. Run 18 had the same effect at 0.27 ps. The two ports keep
 about 50 ps of hold, so no parent is at risk, but the check fails and
-stays failing: the views were not changed to pass it.
+stays failing.
+
+One remedy was tried on run 19's build and not kept: the minimum-delay
+view gave each data input the near end of its net's pi model, as it gives
+the clock pins (0.83 fF for ``fill_tdest[0]`` at FF, against 5.04 fF). The
+check then found no port optimistic, but read the inputs' hold up to
+37.9 ps worse than flat timing at SS, over the 20 ps bar on 25 ports on
+the direct edge and 12 on the limit edge, so the views stay as committed
+in f77946b.
 
 5 DRC
 =====
