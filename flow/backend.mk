@@ -173,7 +173,7 @@ $(FINAL)/nacrite_%.spef: $(BUILD)/stamps/extract.sha256
 	$(BACKEND_ENV) CORNER=$* $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*.log 2>&1 \
 	    || { tail -20 $(BUILD)/extract_$*.log; exit 1; }
 
-$(BUILD)/stamps/views_%.sha256: $(FINAL)/nacrite_%.spef flow/views.tcl flow/view_liberty.py $(COMMON_TCL) $(SDC_FILES) FORCE
+$(BUILD)/stamps/views_%.sha256: $(FINAL)/nacrite_%.spef flow/views.tcl flow/view_ceff.tcl flow/view_liberty.py $(COMMON_TCL) $(SDC_FILES) FORCE
 	$(stamp)
 
 # Each corner's view and minimum-delay view, from one session

@@ -185,11 +185,11 @@ def write_view(model_lines, arcs, index, corner, library, delay_kind, heading):
             continue
         # Outputs have no capacitance of their own: the arcs drive the block's
         # own wire and are indexed by the load outside the pin. In the
-        # minimum-delay view a data input has the capacitance of its wire and
-        # gates at the low end of the gates' capacitance ranges, as flat
-        # minimum-delay timing reads it: the model's, at the high end, would
-        # give the parent a later and slower edge at the pin than flat timing
-        # does, and more hold than there is.
+        # minimum-delay view a data input has the effective capacitance of its
+        # net (wire and gates at the low end of the gates' capacitance ranges)
+        # for the SDC's driving cell, as flow/views.tcl measures it: the
+        # model's whole net, at the high end, would give the parent a later
+        # edge at the pin than flat timing does, and more hold than there is.
         match = re.match(r"(\s*)capacitance : [-0-9.]+;", line)
         if match and pin is not None and direction == "output":
             out.append("%scapacitance : 0.0000;" % match.group(1))

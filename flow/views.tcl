@@ -18,7 +18,8 @@
 #                           late clock-to-output against the transition at
 #                           the clock pin and the load
 #   nacrite_CORNER_min.lib  the same check arcs; early clock-to-output, for
-#                           the parent's minimum-delay (hold) analysis
+#                           the parent's minimum-delay (hold) analysis; each
+#                           data input's effective capacitance (below)
 # Every arc carries the block's own derate, so the parent puts none on
 # the block's cell.
 
@@ -60,11 +61,16 @@ foreach path [glob constraints/*.sdc] {
     set source [open $path]
     set target [open $char_dir/[file tail $path] w]
     foreach line [split [read $source] \n] {
+        regexp {^\s*set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+Y\s+\[all_inputs\]} $line -> input_driver
         if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_load)\s} $line]} continue
         puts $target $line
     }
     close $source
     close $target
+}
+
+if {![info exists input_driver]} {
+    error "views: the SDC gives the inputs no driving cell"
 }
 
 set ::clock_tree_built 1
@@ -366,14 +372,6 @@ dict for {name clock} $inputs {
     }
 }
 
-# Capacitance of each input's wiring and gates at the low end of the
-# cells' capacitance ranges, which minimum-delay timing reads. The model's
-# capacitance, which the view keeps, is at the high end.
-dict for {name clock} $inputs {
-    set net [get_nets $name]
-    puts $arcs [format "min_cap %s %s %.4f" $name $clock [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}]]
-}
-
 # Each clock pin's capacitance in the two views: the near end of its net's
 # pi model, the least that a driver at the parent can see there, and the
 # whole net, the most
@@ -441,6 +439,67 @@ dict for {name clock} $outputs {
         }
     }
 }
+
+# ------------------------------------------------------------------
+# Data inputs' capacitance in the minimum-delay view
+# ------------------------------------------------------------------
+
+# A parent's timer loads its driver with the view's one capacitance, where
+# flat timing loads it with the block's input net, whose resistance shields
+# part of the capacitance. With the whole net (at the low end of the gates'
+# capacitance ranges) the parent's register came out up to 1.4 ps later at
+# FF than in flat timing, and the parent read more hold than there is. The
+# minimum-delay view therefore gives each data input the effective
+# capacitance of its net for the SDC's driving cell: the lumped
+# capacitance into which that cell switches as late as into the net's pi
+# model (flow/view_ceff.tcl, in an sta session of its own). A weaker driver
+# sees more of the net and switches later in flat timing than into that
+# capacitance, so its hold reads no better with the view.
+set ceff_nets $view_dir/${design_name}_${corner}_input_pi.txt
+set file [open $ceff_nets w]
+puts $file "driver $input_driver"
+dict for {name clock} $inputs {
+    set pin [sta::get_port_pin [get_ports $name]]
+    # The nets are reduced as they are timed
+    get_property $pin slew_min_rise
+    foreach rf {rise fall} {
+        set model_pi [sta::find_pi_elmore $pin $rf min]
+        if {[llength $model_pi] != 3} {
+            error "views: $name has no reduced parasitics"
+        }
+        puts $file "pi $name $clock $rf $model_pi"
+    }
+}
+close $file
+set ceff_libs {}
+foreach flavor $vt_flavors {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend ceff_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_2*.lib]
+    }
+}
+set ceff_out $view_dir/${design_name}_${corner}_ceff.txt
+exec env CEFF_NETS=$ceff_nets CEFF_OUT=$ceff_out CEFF_LIBS=$ceff_libs \
+    sta -no_init -exit flow/view_ceff.tcl > $view_dir/ceff_$corner.log 2>@1
+set file [open $ceff_out]
+set ceff_count 0
+foreach line [split [read $file] \n] {
+    if {[lindex $line 0] ne "min_cap"} continue
+    lassign $line - name clock value
+    if {![dict exists $inputs $name] || [dict get $inputs $name] ne $clock} {
+        error "views: $ceff_out gives $name on $clock, which is no data input of this view"
+    }
+    set whole [expr {[[get_nets $name] capacitance [sta::cmd_scene] min] * 1e15}]
+    if {$value > $whole + 1e-3} {
+        error "views: $name has $value fF of effective capacitance, above its whole net's $whole fF"
+    }
+    puts $arcs $line
+    incr ceff_count
+}
+close $file
+if {$ceff_count != [dict size $inputs]} {
+    error "views: $ceff_out gives $ceff_count of [dict size $inputs] inputs"
+}
+
 close $arcs
 puts "views: $tag arcs of [dict size $inputs] inputs at [llength $transitions] transitions and [dict size $outputs] outputs\
     at [llength $loads] loads, each at $clock_points clock edges"
