@@ -12,8 +12,12 @@ clock trees and its power grid inside. It runs on the core clock ``clk``
 (937.5 ps) and the fabric clock ``hclk`` (2.5 ns), which are asynchronous to
 each other. The function, ports and registers are given in the interface
 datasheet and the design in the block specification. Every figure measured on
-a layout names its run. Run 19 is the signed-off run of release 1.1.1
-(``runs/release_1.1.1.rst``), run 18 was that of release 1.1
+a layout names its run. Run 20 is the signed-off run of release 1.1.2
+(``runs/release_1.1.2.rst``): one ``make signoff`` from a clean checkout
+passed end to end. It repeats run 19's layout byte for byte, so figures
+named run 19 hold for it. Run 19 was the run of release 1.1.1
+(``runs/release_1.1.1.rst``), whose ``make signoff`` stopped at
+``check-parent``; run 18 was that of release 1.1
 (``runs/release_1.1.rst``), run 16 that of release 1.0.1
 (``runs/signoff_16.rst``, ``runs/release_1.0.1.rst``) and run 15 that of
 release 1.0 (``runs/signoff_15.rst``, ``runs/release_1.0.rst``).
@@ -92,9 +96,19 @@ uncertainty:
   one (OpenSTA: ``read_liberty -max`` and ``read_liberty -min``). Read alone,
   ``nacrite_CORNER.lib`` gives each output's hold from its late path, which
   is optimistic;
-- a data input's capacitance is its wire and gates at the high end of the
-  gates' capacitance ranges in ``nacrite_CORNER.lib`` and at the low end in
-  ``nacrite_CORNER_min.lib``, as flat timing reads them in each analysis.
+- a data input's capacitance in ``nacrite_CORNER.lib`` is its whole net,
+  wire and gates at the high end of the gates' capacitance ranges. In
+  ``nacrite_CORNER_min.lib`` it is the effective capacitance of the net,
+  gates at the low end, for the SDC's driving cell ``BUFx2_ASAP7_75t_R``:
+  the lumped capacitance into which that cell, driven by an ideal edge,
+  switches as late as into the net's pi model (``flow/view_ceff.tcl``).
+  The whole net would make the parent's driver switch later than into
+  the net in flat timing, whose resistance shields part of its
+  capacitance, and give the parent more hold than there is. A driver weaker than ``BUFx2_ASAP7_75t_R`` sees more of the
+  net and switches later in flat timing than into that capacitance, so
+  its hold reads no better with the view; ``make check-parent`` measures
+  this with ``DFFHQNx1_ASAP7_75t_L`` launch registers (section 3.3).
+  Stronger drivers have not been measured against flat timing.
 
 Each clock pin's tables have six transitions at each corner, over the range
 of section 3.1. They were timed with ``BUFx12_ASAP7_75t_L``, the block's own
@@ -337,13 +351,13 @@ as the view runs and the flat runs read it.
 Edge     Parent wiring, ``clk``,     Transition at ``clk``,          Transition at ``clk``,
          ``hclk``                    ``hclk``, SS, view (flat)       ``hclk``, FF, view (flat)
 =======  ==========================  ==============================  ==============================
-Direct   none                        run 19: 21.4, 15.4 ps           run 19: 11.6, 8.3 ps
+Direct   none                        run 20: 21.4, 15.4 ps           run 20: 11.6, 8.3 ps
                                      (21.4, 15.4 ps)                 (8.7, 8.1 ps)
-Limit    56.8, 63.4 fF at SS;        run 19: 79.6, 79.6 ps           run 19: 79.6, 79.6 ps
+Limit    56.8, 63.4 fF at SS;        run 20: 79.6, 79.6 ps           run 20: 79.6, 79.6 ps
          126.5, 133.0 fF at FF       (81.4, 81.2 ps)                 (80.4, 80.6 ps)
 =======  ==========================  ==============================  ==============================
 
-In run 19 every port's view slack was within the figures below of the flat
+In run 20 every port's view slack was within the figures below of the flat
 one (view less flat; a positive figure is optimism; ``scripts/parent_groups.py``
 on the check's per-port files).
 
@@ -351,28 +365,24 @@ on the check's per-port files).
 Port group    Check  SS, direct          SS, limit           FF, direct          FF, limit
 ============  =====  ==================  ==================  ==================  ==================
 Stream in     setup  -3.56 to -2.60 ps   -4.26 to -3.30 ps   -1.95 to -0.86 ps   -2.80 to -1.71 ps
-Stream in     hold   -3.30 to -2.56 ps   -0.84 to -0.10 ps   -2.14 to -1.21 ps   -0.35 to +0.58 ps
+Stream in     hold   -6.31 to -3.10 ps   -3.85 to -0.65 ps   -5.10 to -2.12 ps   -3.30 to -0.32 ps
 Stream out    setup  -3.31 to -3.30 ps   -0.86 to -0.85 ps   -2.22 to -2.18 ps   -0.43 to -0.38 ps
 Stream out    hold   -2.59 to -2.57 ps   -3.30 to -3.27 ps   -0.78 to -0.77 ps   -1.63 to -1.63 ps
 AHB-Lite in   setup  -2.36 to -2.22 ps   -2.05 to -1.91 ps   -1.10 to -0.98 ps   -1.09 to -0.97 ps
-AHB-Lite in   hold   -0.45 to -0.25 ps   -0.01 to +0.20 ps   -0.45 to -0.28 ps   -0.03 to +0.14 ps
+AHB-Lite in   hold   -0.64 to -0.29 ps   -0.20 to +0.15 ps   -0.70 to -0.37 ps   -0.27 to +0.05 ps
 AHB-Lite out  setup  -0.50 to -0.49 ps   -0.06 to -0.05 ps   -0.48 to -0.44 ps   -0.05 to -0.01 ps
 AHB-Lite out  hold   -2.07 to -2.07 ps   -1.76 to -1.76 ps   -0.91 to -0.87 ps   -0.90 to -0.86 ps
 ============  =====  ==================  ==================  ==================  ==================
 
-The views read the port paths up to 4.3 ps worse than flat timing, mostly
-because each view gives the parent's buffer the end of the clock pin's
-capacitance that costs slack in its analysis (section 1.2). The gap is
-widest on ``clk``, whose net to the root buffer (10.4 fF behind 1.9 kohm)
-shields more of its capacitance. The inputs' hold reads up to 0.58 ps
-better with the views on the limit edge: the view puts each input's
-wiring on the parent's driver as one lumped capacitance, which the wire's
-resistance shields in part in flat timing. On run 19 this puts
-``fill_tdest[0]`` and ``fill_tdest[1]`` 0.53 and 0.58 ps over the check's
-0.5 ps at FF on the limit edge, where their hold slack is 49.6 and 51.4 ps
-flat: the parent's launch register reaches the pin 1.4 ps later with the
-lumped capacitance than with the block's input net, so ``make
-check-parent`` fails on these two ports. Flat timing stays the check that
+The views read the port paths up to 6.3 ps worse than flat timing. Each
+view gives the parent's buffer the end of the clock pin's capacitance that
+costs slack in its analysis, and each minimum-delay view gives a data input
+the effective capacitance for ``BUFx2_ASAP7_75t_R``, not for the check's
+launch registers (section 1.2). The clock-pin gap is widest on
+``clk``, whose net to the root buffer (10.4 fF behind 1.9 kohm) shields
+more of its capacitance. No port reads more than 0.15 ps better with the
+views (the AHB-Lite inputs' hold at SS on the limit edge), within the
+check's 0.5 ps. Flat timing stays the check that
 measured the views, and a parent that times the block flat puts the block's
 port-node coupling on its own nets (section 1.2). Scan shift is timed flat
 (section 1.2). Release 1.0's views, written by ``write_timing_model`` alone,

@@ -40,6 +40,7 @@ Run  RTL commit  Flow commit  Stage reached                WNS (ps)             
 17   f2093a7     e31e5fd      sign-off PASS, seeds FAIL    -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         s2+s3 FAIL  54,855        release_1.1.rst
 18   f2093a7     3f17bbc      whole sign-off, PASS         -0.3; 0.0; +23.2       0; 0; 0   +10.0; +7.3  0         0; 0 rules  54,855        release_1.1.rst
 19   8650440     3f17bbc      whole sign-off, PASS         +4.0; +0.4; +9.2       0; 0; 0   +10.0; +8.0  0         0; 0 rules  54,711        release_1.1.1.rst
+20   8650440     6dcaac4      make signoff, PASS           +4.0; +0.4; +9.2       0; 0; 0   +10.0; +8.0  0         0; 0 rules  54,711        release_1.1.2.rst
 ===  ==========  ===========  ===========================  =====================  ========  ===========  ========  ==========  ============  ==========================
 
 Runs 2 to 5 were made on working trees between the commits named and the
@@ -67,6 +68,13 @@ views were run 18's. With run 19's views committed, its whole sign-off run
 passed at commit 31be682 and its release run at 3f552bf; ``check-parent``
 still fails on two ports by up to 0.08 ps (``release_1.1.1.rst``, sections 1
 and 4).
+Run 20 (release 1.1.2) is one ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit 6dcaac4, whose minimum-delay views give each data
+input its net's effective capacitance for the SDC's driving cell. It
+repeated run 19 from synthesis: the synthesized netlist, every database and
+the final netlist and DEF are byte for byte run 19's, and the GDS and SPEF
+differ only in their date stamps. It passed end to end, ``check-parent``
+included, in 1 h 53 min 15 s (``release_1.1.2.rst``, sections 1 and 4).
 Run 11 used run 10's routed database and a scratch copy of ``flow/eco.tcl``
 with a 5 ps hold margin. Run 12 tried the new clock tree with a 15 ps hold
 margin at the tree and global route and was stopped after routing, since
